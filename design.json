@@ -14,6 +14,7 @@
     "rtl/sts_sincos.sv",
     "rtl/sts_row.sv",
     "rtl/sts_energy.sv",
+    "rtl/sts_refine_stream.sv",
     "rtl/sts_refine.sv",
     "rtl/sts_regs.sv",
     "rtl/sts_regif.sv",
@@ -21,22 +22,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.3333, "target_ns": 8.3333},
-    {"port": "clk_sample", "period_ns": 8.0128, "target_ns": 8.0128},
-    {"port": "clk_reg", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.3333,
+      "target_ns": 8.3333
+    },
+    {
+      "port": "clk_sample",
+      "period_ns": 8.0128,
+      "target_ns": 8.0128
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_sample_n", "active": "low", "sync": false},
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_sample_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sts_tb",
-    "files": ["tb/sts_tb.sv"],
+    "files": [
+      "tb/sts_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fullscale",
+      "+test=basic",
+      "+test=steps",
+      "+test=rows",
+      "+test=stall",
+      "+test=backtoback",
+      "+test=code",
+      "+test=regs",
+      "+test=resets"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sts_model.py",
@@ -47,7 +87,18 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sts.sdc"]},
-  "goal": {"figure": "bench_max_segment_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sts.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_segment_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

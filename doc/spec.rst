@@ -365,7 +365,7 @@ No port accepts a transfer while the logic behind it is in reset: ``code_ready``
      - The capture side sees ``capture_arm`` low and drops ``segment_ready``. The segment is lost. The core does not accept it after reset because ``capture_arm`` is low.
    * - ``rst_core_n``
      - register access in flight
-     - A write already performed is cleared by the reset. A write not yet performed may be performed once after the reset, because the held payload is seen again. ``sts_regif`` completes the bus handshake either way and never acknowledges twice.
+     - The register file returns to its reset values. If ``core_req`` is still high when the core leaves reset, the held access is performed once more, so the register then holds either its reset value or the written value, never anything else. Reads have no side effects. ``sts_regif`` completes the bus handshake either way and acknowledges once.
    * - ``rst_sample_n``
      - any
      - The capture side returns to idle, unarmed, with ``segment_ready`` low and the sequence number at 0. A segment being captured is lost.

@@ -311,6 +311,7 @@ module sts #(
     .accept_seq     (accept_seq),
     .accept_rebase  (accept_rebase),
     .code_match     (code_match),
+    .code_resync    (code_resync),
     .code_np_m1     (code_np_m1),
     .code_release   (code_release),
     .pass_start     (pass_start),
