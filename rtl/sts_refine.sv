@@ -571,8 +571,9 @@ module sts_refine #(
 
   // frame fetch
   // A word goes from the read request (fetch_a) to the macro output (fetch_b)
-  // to next_word. Two words at most are in flight, so the macro output is
-  // never overwritten before it has moved on.
+  // to next_word. When next_word cannot move on, a pending read is held in the
+  // macro's input registers by stopping their clock, so the macro output is
+  // never overwritten before it has been taken.
   logic        fetch_a;
   logic        fetch_b;
   logic        word_valid;
@@ -581,7 +582,8 @@ module sts_refine #(
   logic [31:0] fill_word;
   logic [6:0]  issue_index;
   logic [6:0]  fill_index;
-  logic [1:0]  in_flight;
+  logic        fetch_moves;
+  logic        fetch_stall;
   logic        issue;
   logic        frame_read;
   logic [4:0]  frame_addr;
@@ -590,11 +592,12 @@ module sts_refine #(
   logic        frame_done;
   logic [63:0] sram_dout;
 
-  assign in_flight  = 2'(fetch_a) + 2'(fetch_b) + 2'(word_valid);
-  assign issue      = frame_pending & (issue_index != 7'(FRAME_WORDS)) & (in_flight < 2'd2);
-  assign frame_read = issue & (issue_index >= 7'(HEADER_WORDS));
-  assign frame_addr = 5'(issue_index - 7'(HEADER_WORDS));
-  assign fill       = fetch_b & (!word_valid | word_take);
+  assign fill        = fetch_b & (!word_valid | word_take);
+  assign fetch_moves = !fetch_b | fill;
+  assign fetch_stall = fetch_a & !fetch_moves;
+  assign issue       = frame_pending & (issue_index != 7'(FRAME_WORDS)) & !fetch_stall;
+  assign frame_read  = issue & (issue_index >= 7'(HEADER_WORDS));
+  assign frame_addr  = 5'(issue_index - 7'(HEADER_WORDS));
 
   always_comb begin
     case (fill_index)
@@ -634,9 +637,9 @@ module sts_refine #(
         end
       end
 
-      fetch_a <= issue;
+      fetch_a <= issue | fetch_stall;
 
-      if (fetch_a) begin
+      if (fetch_a & fetch_moves) begin
         fetch_b <= 1'b1;
       end else if (fill) begin
         fetch_b <= 1'b0;
@@ -693,7 +696,7 @@ module sts_refine #(
 
   sts_clock_gate u_gate_sram (
     .clk     (clk),
-    .enable  (sram_access | sram_men),
+    .enable  ((sram_access | sram_men) & !fetch_stall),
     .scan_en (scan_en),
     .gclk    (sram_clk)
   );
