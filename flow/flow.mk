@@ -1,0 +1,75 @@
+FLOW_DIR ?= build/flow
+ORFS_DIR := $(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/sts/base
+ORFS_REPORTS := $(ORFS_DIR)/reports/ihp-sg13g2/sts/base
+NUM_CORES ?= 8
+FLOW_CPUS ?= 0-$(shell echo $$(($(NUM_CORES) - 1)))
+PIN := taskset -c $(FLOW_CPUS)
+
+ORFS_MAKE := $(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_DIR) NUM_CORES=$(NUM_CORES)
+OPENROAD := FLOW_DIR=$(FLOW_DIR) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/settings.tcl flow/scripts/open.tcl constraints/sts.sdc
+
+# stage: database, previous database, script
+define flow_stage
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(2).odb flow/scripts/$(3).tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD) flow/scripts/$(3).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@tail -1 $(FLOW_DIR)/STATUS.txt
+endef
+
+.PHONY: synth floorplan place flow-ci flow-reports flow-clean
+
+# synthesis
+synth: $(FLOW_DIR)/1_synth.odb
+
+$(FLOW_DIR)/1_synth.odb: $(RTL) constraints/sts.sdc flow/config.mk flow/scripts/synth_keep.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	rm -rf $(ORFS_DIR)
+	@start=$$(date +%s); \
+	$(ORFS_MAKE) VERILOG_FILES="$(abspath $(RTL))" synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/1_synth.log; exit 1; }; \
+	area=$$(sed -n 's/.*Chip area for module .*: //p' $(ORFS_REPORTS)/synth_stat.txt); \
+	printf "%-14s %5d s  %s\n" 1_synth $$(($$(date +%s) - start)) "area $$area um2 with ABC buffers" > $(FLOW_DIR)/STATUS.txt
+	@cat $(FLOW_DIR)/STATUS.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# floorplan: outline, macros, pins, scan flops, power grid
+$(eval $(call flow_stage,2_1_floorplan,1_synth,floorplan))
+$(eval $(call flow_stage,2_2_macros,2_1_floorplan,macros))
+$(eval $(call flow_stage,2_3_pins,2_2_macros,pins))
+$(eval $(call flow_stage,2_4_scan,2_3_pins,scan_swap))
+$(eval $(call flow_stage,2_floorplan,2_4_scan,pdn))
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+# placement: global placement, scan stitching, repair, detailed placement
+$(eval $(call flow_stage,3_1_global,2_floorplan,global_place))
+$(eval $(call flow_stage,3_2_stitch,3_1_global,scan_stitch))
+$(eval $(call flow_stage,3_3_resized,3_2_stitch,resize))
+$(eval $(call flow_stage,3_place,3_3_resized,detail_place))
+
+place: $(FLOW_DIR)/3_place.odb flow-reports
+
+# timing at both clk_core periods, and a picture of the placed layout
+flow-reports: $(FLOW_DIR)/3_place.odb flow/scripts/report_place.tcl flow/scripts/save_image.tcl
+	CORE_PERIOD=8.3333 $(OPENROAD) flow/scripts/report_place.tcl > $(FLOW_DIR)/logs/report_8.3333.log 2>&1
+	CORE_PERIOD=8.0128 $(OPENROAD) flow/scripts/report_place.tcl > $(FLOW_DIR)/logs/report_8.0128.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) $(PIN) openroad -no_init -no_splash -gui flow/scripts/save_image.tcl \
+	  > $(FLOW_DIR)/logs/save_image.log 2>&1
+	@test -s $(FLOW_DIR)/reports/3_place.png
+	@tail -2 $(FLOW_DIR)/STATUS.txt
+
+# CI: through global placement and scan stitching, then the checks that
+# must stop a landing
+flow-ci: $(FLOW_DIR)/3_2_stitch.odb
+	$(OPENROAD) flow/scripts/ci_checks.tcl > $(FLOW_DIR)/logs/ci_checks.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)' $(FLOW_DIR)/logs/ci_checks.log; tail -5 $(FLOW_DIR)/logs/ci_checks.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(FLOW_DIR)/logs/ci_checks.log
+
+flow-clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,24 @@
+source [file dirname [info script]]/open.tcl
+set start [clock seconds]
+
+open_stage $::env(FLOW_DIR)/3_3_resized.odb
+set_dont_use $dont_use_cells
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -match_cell_footprint -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# supplies of new cells
+global_connect
+
+write_db $::env(FLOW_DIR)/3_place.odb
+estimate_parasitics -placement
+log_status 3_place $start [format "worst setup slack %.3f ns, clk_core at %.4f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [get_property [get_clocks clk_core] period]]

@@ -1,0 +1,66 @@
+set flow_root [file normalize [file dirname [info script]]/../..]
+source $flow_root/flow/settings.tcl
+
+proc read_views {} {
+  global platform_dir sram_dir sram_masters
+
+  define_corners slow fast
+  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach master $sram_masters {
+    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  }
+}
+
+# Every stage reads the constraints of the functional mode and then frees
+# scan_en and scan_mode, so that the enable tree is buffered and shift paths
+# get hold repair. The test controls carry an input delay for each domain,
+# and only the paths of a delay's own domain are timed, since the controls
+# are static while a domain runs.
+proc read_constraints {} {
+  global flow_root platform_dir
+
+  read_sdc $flow_root/constraints/sts.sdc
+  set test_inputs [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_inputs
+  foreach from {clk_core clk_sample clk_reg} {
+    foreach to {clk_core clk_sample clk_reg} {
+      if {$from ne $to} {
+        set_false_path -from [get_clocks $from] -through $test_inputs -to [get_clocks $to]
+      }
+    }
+  }
+  source $platform_dir/setRC.tcl
+}
+
+proc set_layers {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc open_stage {odb} {
+  read_views
+  read_db $odb
+  read_constraints
+  if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_layers
+  }
+}
+
+# one line of build/flow/STATUS.txt per stage
+proc log_status {stage start text} {
+  set seconds [expr {[clock seconds] - $start}]
+  set file [open $::env(FLOW_DIR)/STATUS.txt a]
+  puts $file [format "%-14s %5d s  %s" $stage $seconds $text]
+  close $file
+  puts "status: $stage $seconds s $text"
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_up {value origin grid} {
+  return [expr {$origin + ceil(($value - $origin) / $grid - 1e-6) * $grid}]
+}

@@ -1,0 +1,77 @@
+# design
+set design sts
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# floorplan
+# The outline is derived from the die height alone, so the width is exactly
+# 1.2 times the height. The height is re-derived at RTL freeze.
+set die_height 1975.0
+set die_aspect 1.2
+set core_margin 17.5
+set target_utilization 56
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# tracks
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# macros
+set macro_halo 40.0
+set channel_height 150.0
+set spine_width 60.0
+
+# pins
+set pin_layer_north Metal4
+set pin_layer_side Metal3
+set pin_pitch_north 3.84
+set pin_pitch_side 5.04
+
+# power grid
+set rail_width 0.44
+set m5_core_width 1.0
+set m5_core_pitch 37.8
+set m5_macro_width 2.0
+set m5_macro_pitch 15.12
+set tm1_strap_width 2.2
+set tm1_strap_pitch 75.6
+set tm1_strap_offset 13.6
+
+# scan
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains {
+  0 clk_core
+  1 clk_core
+  2 clk_core
+  3 clk_core
+  4 clk_core
+  5 clk_core
+  6 clk_sample
+  7 clk_reg
+}
+
+set sync_first_stage {(u_sync[^.]*|u_rst_[^.]*)\.stage1}
+set scan_band 40.0
+
+# placement
+set place_density 0.70
+set cell_padding 0
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
