@@ -189,7 +189,7 @@ Register port
 An access is a four-phase handshake on ``clk_reg``:
 
 #. The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. They stay unchanged until ``reg_ack`` is 1.
-#. The block performs the access once and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1.
+#. The block performs the access once and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1. ``reg_rdata`` changes only in the cycle in which ``reg_ack`` rises for a read, and holds its value at every other time.
 #. The host lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The host raises ``reg_req`` for the next access only after it has seen ``reg_ack`` low.
 

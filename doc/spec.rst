@@ -212,7 +212,7 @@ A frame has 70 words, sent in this order on the result stream, with ``res_last``
    * - 38 to 69
      - grid taps 0 to 31
 
-The result stream is a valid/ready stream on ``clk_core``. ``res_data``, ``res_valid`` and ``res_last`` are driven from registers and ``res_ready`` feeds only a register. A word is transferred in each cycle in which ``res_valid`` and ``res_ready`` are both 1. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_data`` and ``res_last`` stay unchanged.
+The result stream is a valid/ready stream on ``clk_core``. ``res_data``, ``res_valid`` and ``res_last`` are driven from registers. ``res_ready`` reaches only the load selects of the output register and of a one-word skid register beside it, so it has no path to an output and the frame logic sees it only through a register. A word is transferred in each cycle in which ``res_valid`` and ``res_ready`` are both 1. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_valid``, ``res_data`` and ``res_last`` stay unchanged, and a frame with ``res_ready`` held at 1 takes 70 cycles.
 
 Sequencing and throughput
 -------------------------

@@ -147,6 +147,8 @@ def fullscale_case(rng):
     return [
         segment(negative, code, pulse_count, 0, -(grid_step // 2), grid_step, 6, 2, False),
         segment(positive, code, pulse_count, 0, 0, 0, 6, 2, True),
+        # hypothesis 9 at zero offset, so the winner and its full-scale metric come from row 1
+        segment(negative, code, pulse_count, 0, -(grid_step + grid_step // 2), grid_step, 6, 2, False),
     ]
 
 

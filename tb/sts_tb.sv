@@ -6,6 +6,14 @@ module sts_tb;
   localparam real SAMPLE_RESET_NS = 40.0;
   localparam real REG_RESET_NS = 100.0;
 
+  // resets are applied this far from the clock edge that the bench waited for. On the edge itself the
+  // simulator decides the race between the asynchronous reset and the flip-flops.
+  localparam real EDGE_CLEARANCE_NS = 0.9;
+
+  // inputs change and outputs are read this long after the clock edge, never on it, so that the bench
+  // behaves alike on RTL and on netlists with buffers at the ports.
+  localparam real DRIVE_NS = 1.0;
+
   localparam int ROWS = 2;
   localparam int FRAME_WORDS = 70;
   localparam int SEGMENT_WORDS = 4096;
@@ -218,13 +226,27 @@ module sts_tb;
 
   always @(posedge clk_core) core_cycle++;
 
+  task automatic core_tick();
+    @(posedge clk_core);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic sample_tick();
+    @(posedge clk_sample);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic reg_tick();
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+  endtask
+
   task automatic core_cycles(int count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) core_tick();
   endtask
 
   // checking starts once each domain's reset has acted
   bit core_checking;
-  bit sample_checking;
   bit reg_checking;
 
   // register port host
@@ -238,15 +260,10 @@ module sts_tb;
   bit enable_off;
 
   function automatic void reset_shadow();
-    for (int address = 0; address < 256; address++) begin
+    for (int address = 0; address < 256; address++)
       shadow[address] = 0;
-      shadow_known[address] = 0;
-    end
     shadow[REG_CTRL] = 0;
     shadow[REG_PULSES] = 32'hFFF;
-    shadow[REG_WINDOW] = 0;
-    shadow[REG_COARSE] = 0;
-    shadow[REG_GRID_STEP] = 0;
     shadow[REG_STEPS] = 6;
     shadow[REG_SHIFT] = 4;
     foreach (shadow_known[address])
@@ -273,12 +290,12 @@ module sts_tb;
     reg_wdata <= $urandom;
   endtask
 
-  // Four-phase access. A reset of the register domain makes the host drop its request, as the host
+  // four-phase access. A reset of the register domain makes the host drop its request, as the host
   // shares that reset. start_now raises the request at once, for an access in the first cycle after a reset.
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data, input bit start_now = 0);
     int cycles;
     while (reg_owned)
-      @(posedge clk_reg);
+      reg_tick();
     reg_owned = 1;
     reg_aborted = 0;
     reg_current_address = address;
@@ -291,9 +308,9 @@ module sts_tb;
       reg_wdata = data;
       reg_req = 1;
     end else begin
-      @(posedge clk_reg);
+      reg_tick();
       while (!rst_reg_n)
-        @(posedge clk_reg);
+        reg_tick();
       reg_we <= write;
       reg_addr <= address;
       reg_wdata <= data;
@@ -302,7 +319,7 @@ module sts_tb;
 
     cycles = 0;
     do begin
-      @(posedge clk_reg);
+      reg_tick();
       cycles++;
       if (!rst_reg_n)
         reg_aborted = 1;
@@ -318,7 +335,7 @@ module sts_tb;
     if (!reg_aborted) begin
       cycles = 0;
       do begin
-        @(posedge clk_reg);
+        reg_tick();
         cycles++;
         if (cycles > 400) begin
           fail($sformatf("register port: reg_ack still high 400 cycles after reg_req fell (address 0x%02x)", address));
@@ -411,8 +428,12 @@ module sts_tb;
     code_word = 0;
   endfunction
 
+  logic code_ready_seen;
+
   always @(posedge clk_core) begin
-    if (core_checking && code_valid && code_ready) begin
+    #(DRIVE_NS);
+    // the edge just passed took a word if code_ready was 1 at the last drive point
+    if (core_checking && rst_core_n && code_valid && code_ready_seen) begin
       if (enable_off)
         fail("code word taken while CTRL.enable is 0");
       if (code_segment < 0)
@@ -429,6 +450,8 @@ module sts_tb;
         end
       end
     end
+
+    code_ready_seen = code_ready;
 
     if (code_segment < 0 && code_queue.size() > 0) begin
       code_segment = code_queue.pop_front();
@@ -459,12 +482,12 @@ module sts_tb;
     code_generation = 0;
     forever begin
       while (code_pending.size() == 0)
-        @(posedge clk_core);
+        core_tick();
       k = code_pending[0];
       generation = code_generation;
       if (!shadow_known[REG_PULSES] || shadow[REG_PULSES] != 32'(seg_pulses(k) - 1)) begin
         while (codes_waiting() > 0 && generation == code_generation)
-          @(posedge clk_core);
+          core_tick();
         if (generation == code_generation)
           reg_write(REG_PULSES, seg_pulses(k) - 1);
       end
@@ -479,7 +502,7 @@ module sts_tb;
     realtime start;
     start = $realtime;
     while (codes_completed < completed) begin
-      @(posedge clk_core);
+      core_tick();
       if ($realtime - start > timeout_ns) begin
         fail($sformatf("code stream: code %0d not taken within %0.0f ns", completed, timeout_ns));
         break;
@@ -495,15 +518,13 @@ module sts_tb;
   logic smp_end_mark;
   longint end_cycle;
   longint words_sampled;
-  int segments_ended;
 
   always @(posedge clk_sample) begin
+    #(DRIVE_NS);
     if (smp_valid)
       words_sampled++;
-    if (smp_valid && smp_end_mark) begin
+    if (smp_valid && smp_end_mark)
       end_cycle = core_cycle;
-      segments_ended++;
-    end
   end
 
   task automatic drive_word(input logic [31:0] data, input bit first, input bit last, input bit ends, input bit now = 0);
@@ -514,7 +535,7 @@ module sts_tb;
       smp_last = last;
       smp_end_mark = ends;
     end else begin
-      @(posedge clk_sample);
+      sample_tick();
       smp_valid <= 1;
       smp_data <= data;
       smp_first <= first;
@@ -525,7 +546,7 @@ module sts_tb;
 
   task automatic drive_idle(int cycles = 1);
     repeat (cycles) begin
-      @(posedge clk_sample);
+      sample_tick();
       smp_valid <= 0;
       smp_data <= $urandom;
       smp_first <= idle_noise ? 1'($urandom) : 1'b0;
@@ -534,7 +555,7 @@ module sts_tb;
     end
   endtask
 
-  // The words of segment k, the last one driven but not yet sampled. sample_stop ends it early.
+  // the words of segment k, the last one driven but not yet sampled. sample_stop ends it early.
   task automatic send_words(input int k, input int junk = 0, input bit now = 0);
     int count;
     bit last;
@@ -562,14 +583,13 @@ module sts_tb;
   int frame_fill;
   int expected_segment [$];
   bit expected_restart [$];
-  bit expected_optional [$];
   longint expected_end [$];
   int frames_checked;
   int frames_since_reset;
-  int last_frame_segment;
   longint last_frame_cycles;
   longint last_frame_cycle;
   bit print_segment_cycles;
+  longint worst_segment_cycles;
   bit restart_pending;
   int drops_expected;
 
@@ -594,7 +614,6 @@ module sts_tb;
   function automatic void pop_expected();
     void'(expected_segment.pop_front());
     void'(expected_restart.pop_front());
-    void'(expected_optional.pop_front());
     void'(expected_end.pop_front());
   endfunction
 
@@ -605,56 +624,52 @@ module sts_tb;
     bit restart;
     logic [31:0] want;
     frames_since_reset++;
-    while (expected_segment.size() > 0) begin
+    if (expected_segment.size() > 0) begin
       k = expected_segment[0];
       restart = expected_restart[0];
       bad = first_difference(k, restart, differences);
       if (bad < 0) begin
-        last_frame_segment = k;
         last_frame_cycles = core_cycle - expected_end[0];
         last_frame_cycle = core_cycle;
         frames_checked++;
         if (print_segment_cycles) begin
           $display("FIGURE segment_cycles %0d", last_frame_cycles);
+          if (last_frame_cycles > worst_segment_cycles)
+            worst_segment_cycles = last_frame_cycles;
           if (last_frame_cycles > SEGMENT_BOUND)
             fail($sformatf("segment %0d took %0d core cycles from its last sample word to res_last, over %0d", k, last_frame_cycles, SEGMENT_BOUND));
         end
         pop_expected();
         return;
       end
-      if (!expected_optional[0]) begin
-        want = expected_word(k, bad);
-        if (bad == 0)
-          want[9] = restart;
-        fail($sformatf("frame of %s segment %0d: %0d of 70 words differ, first word %0d is 0x%08x, expected 0x%08x",
-                       case_name, k, differences, bad, frame[bad], want));
-        if (differences == 1 && bad == 0 && (frame[0] ^ want) == 32'h200)
-          $display("  only header bit 9 (pairing restarted) differs, expected %0d", restart);
-        pop_expected();
-        return;
-      end
+      want = expected_word(k, bad);
+      if (bad == 0)
+        want[9] = restart;
+      fail($sformatf("frame of %s segment %0d: %0d of 70 words differ, first word %0d is 0x%08x, expected 0x%08x",
+                     case_name, k, differences, bad, frame[bad], want));
+      if (differences == 1 && bad == 0 && (frame[0] ^ want) == 32'h200)
+        $display("  only header bit 9 (pairing restarted) differs, expected %0d", restart);
       pop_expected();
+      return;
     end
     fail($sformatf("a frame arrived with none expected (header 0x%08x)", frame[0]));
   endfunction
 
-  function automatic bit required_pending();
-    foreach (expected_optional[i])
-      if (!expected_optional[i])
-        return 1;
-    return 0;
-  endfunction
+  logic res_valid_seen;
+  logic res_last_seen;
+  logic [31:0] res_data_seen;
 
   always @(posedge clk_core) begin
+    #(DRIVE_NS);
     if (!rst_core_n)
       frame_fill = 0;
-    else if (core_checking && res_valid && res_ready) begin
+    else if (core_checking && res_valid_seen && res_ready) begin
       if (frame_fill == 0 && expected_segment.size() == 0)
-        fail($sformatf("result word 0x%08x taken with no frame expected", res_data));
+        fail($sformatf("result word 0x%08x taken with no frame expected", res_data_seen));
       if (frame_fill < FRAME_WORDS)
-        frame[frame_fill] = res_data;
+        frame[frame_fill] = res_data_seen;
       frame_fill++;
-      if (res_last) begin
+      if (res_last_seen) begin
         if (frame_fill != FRAME_WORDS)
           fail($sformatf("res_last on frame word %0d, expected on word 69", frame_fill - 1));
         else
@@ -666,6 +681,10 @@ module sts_tb;
       end
     end
 
+    res_valid_seen = res_valid;
+    res_last_seen = res_last;
+    res_data_seen = res_data;
+
     case (ready_mode)
       0: res_ready <= 1;
       1: res_ready <= $urandom_range(0, 2) != 0;
@@ -673,26 +692,23 @@ module sts_tb;
     endcase
   end
 
-  function automatic void expect_frame(int k, bit optional = 0);
+  function automatic void expect_frame(int k);
     expected_segment.push_back(k);
     expected_restart.push_back(restart_pending);
-    expected_optional.push_back(optional);
     expected_end.push_back(end_cycle);
-    if (!optional)
-      restart_pending = 0;
+    restart_pending = 0;
   endfunction
 
   task automatic wait_frames(input real timeout_ns = 2.0e6);
     realtime start;
     start = $realtime;
-    while (required_pending()) begin
-      @(posedge clk_core);
+    while (expected_segment.size() > 0) begin
+      core_tick();
       if ($realtime - start > timeout_ns) begin
         fail($sformatf("frame of %s segment %0d not received within %0.0f ns", case_name, expected_segment[0], timeout_ns));
         expected_segment.delete();
         expected_restart.delete();
-        expected_optional.delete();
-        expected_end.delete();
+            expected_end.delete();
         break;
       end
     end
@@ -702,7 +718,7 @@ module sts_tb;
     realtime start;
     start = $realtime;
     do begin
-      @(posedge clk_core);
+      core_tick();
       if ($realtime - start > timeout_ns) begin
         fail("res_valid did not rise");
         break;
@@ -735,7 +751,6 @@ module sts_tb;
     code_abort();
     expected_segment.delete();
     expected_restart.delete();
-    expected_optional.delete();
     expected_end.delete();
     restart_pending = 1;
     enable_off = 1;
@@ -747,10 +762,11 @@ module sts_tb;
     drops_expected = 0;
   endfunction
 
-  // After the release a register read of ID and a code word are offered in the first cycle, unless the
+  // after the release a register read of ID and a code word are offered in the first cycle, unless the
   // register port is still busy with an access that the reset met.
   task automatic core_reset(input real length_ns = CORE_RESET_NS, input int offer_code = -1, input bit first_access = 1);
     logic [31:0] id;
+    #(EDGE_CLEARANCE_NS);
     rst_core_n = 0;
     core_reset_bookkeeping();
     #(length_ns);
@@ -768,46 +784,40 @@ module sts_tb;
     end
   endtask
 
-  task automatic sample_reset(input real length_ns = SAMPLE_RESET_NS);
+  // a word without smp_first follows in the first cycle after the release, and must be dropped.
+  task automatic sample_reset(input real length_ns = SAMPLE_RESET_NS, input bit first_word = 1);
+    #(EDGE_CLEARANCE_NS);
     rst_sample_n = 0;
     restart_pending = 1;
     #(length_ns);
     rst_sample_n = 1;
+    if (first_word) begin
+      drive_word($urandom, 0, 1'($urandom), 0, 1);
+      drive_idle();
+    end
   endtask
 
-  task automatic reg_reset(input real length_ns = REG_RESET_NS);
-    rst_reg_n = 0;
-    #(length_ns);
-    rst_reg_n = 1;
-  endtask
-
-  // All resets assert together after the design has run from its random start, and release at their
-  // own minimum lengths.
+  // all resets assert together once the design has run a few cycles from its random start
   task automatic initial_reset();
     core_cycles(4);
+    #(EDGE_CLEARANCE_NS);
     rst_core_n = 0;
     rst_sample_n = 0;
     rst_reg_n = 0;
     core_reset_bookkeeping();
     fork
       begin
-        @(posedge clk_core);
-        @(posedge clk_core);
+        core_tick();
+        core_tick();
         core_checking = 1;
       end
       begin
-        @(posedge clk_sample);
-        @(posedge clk_sample);
-        sample_checking = 1;
-      end
-      begin
-        @(posedge clk_reg);
-        @(posedge clk_reg);
+        reg_tick();
+        reg_tick();
         reg_checking = 1;
       end
+      #(CORE_RESET_NS);
     join
-    wait (core_checking && sample_checking && reg_checking);
-    #(CORE_RESET_NS);
     rst_sample_n = 1;
     #(3.1);
     rst_core_n = 1;
@@ -819,8 +829,8 @@ module sts_tb;
   // protocol assertions
 
   result_hold: assert property (@(posedge clk_core) disable iff (!rst_core_n || !core_checking)
-    res_valid && !res_ready |=> $stable(res_data) && $stable(res_last))
-    else fail("res_data or res_last changed while res_valid was 1 and res_ready 0");
+    res_valid && !res_ready |=> res_valid && $stable(res_data) && $stable(res_last))
+    else fail("res_valid, res_data or res_last changed while res_valid was 1 and res_ready 0");
 
   core_quiet_in_reset: assert property (@(posedge clk_core) disable iff (!core_checking)
     !rst_core_n && $past(!rst_core_n) |-> !code_ready && !res_valid)
@@ -839,8 +849,13 @@ module sts_tb;
     else fail("reg_ack or reg_rdata is unknown");
 
   ack_needs_request: assert property (@(posedge clk_reg) disable iff (!rst_reg_n || !reg_checking)
-    $rose(reg_ack) |-> reg_req)
+    $rose(reg_ack) |-> $past(reg_req))
     else fail("reg_ack rose with no request");
+
+  // the read data changes only with the acknowledge of a read
+  rdata_holds: assert property (@(posedge clk_reg) disable iff (!rst_reg_n || !reg_checking)
+    !$stable(reg_rdata) |-> $rose(reg_ack))
+    else fail("reg_rdata changed without a rising reg_ack");
 
   ack_holds: assert property (@(posedge clk_reg) disable iff (!rst_reg_n || !reg_checking)
     reg_ack && reg_req |=> reg_ack)
@@ -854,7 +869,7 @@ module sts_tb;
 
   string test_name;
 
-  // Every segment of the case in order, each sent as soon as the capture side is armed again
+  // every segment of the case in order, each sent as soon as the capture side is armed again
   task automatic test_sequence(input bit measure);
     enable();
     if (measure) begin
@@ -875,12 +890,14 @@ module sts_tb;
     wait_frames();
     if (measure) begin
       wait (counters_read == segment_count);
+      // the tool keeps the last value of a figure, so the worst segment is printed again
+      $display("FIGURE segment_cycles %0d", worst_segment_cycles);
       $display("FIGURE turnaround_cycles %0d", worst_turnaround);
     end
     check_counters(test_name);
   endtask
 
-  // The counters hold the last segment, so each is read soon after its frame, well before the next one.
+  // the counters hold the last segment, so each is read soon after its frame, well before the next one.
   int counters_read;
   int worst_turnaround;
 
@@ -935,10 +952,10 @@ module sts_tb;
     longint start;
     start = words_sampled;
     while (words_sampled < start + count && sending)
-      @(posedge clk_sample);
+      sample_tick();
   endtask
 
-  // A bound on the cycles of one segment of the case: every pass, the longest turnaround and the frame.
+  // a bound on the cycles of one segment of the case: every pass, the longest turnaround and the frame.
   function automatic int segment_bound(int k);
     int reads;
     reads = (4*seg_pulses(k) + 27) / 8 + 2;
@@ -1018,8 +1035,20 @@ module sts_tb;
       fail($sformatf("STATUS 0x%08x after a long stall, busy and frame_pending expected", status));
     if (frames_checked != 1)
       fail("a frame completed while res_ready was held at 0");
+
+    // the stall outlasts 2^15 cycles, so the upper bits of SEG_CYCLES are used
+    core_cycles(34000);
     ready_mode = 1;
+    wait (frames_checked == 2);
+    reg_read(REG_SEG_CYCLES, status);
+    if (status < 32768 || status > last_frame_cycles || status + 64 < last_frame_cycles)
+      fail($sformatf("SEG_CYCLES reads %0d after a long stall, the ports saw %0d cycles", status, last_frame_cycles));
     wait_frames();
+
+    // the segment that waited behind the stalled frame counts the stall too
+    reg_read(REG_SEG_CYCLES, status);
+    if (status < 32768 || status > last_frame_cycles || status + 64 < last_frame_cycles)
+      fail($sformatf("SEG_CYCLES reads %0d for the segment behind the stall, the ports saw %0d cycles", status, last_frame_cycles));
 
     // random stalls while segments follow each other
     for (int k = 3; k < segment_count + 3; k++)
@@ -1321,7 +1350,7 @@ module sts_tb;
     wait_frames();
   endtask
 
-  // Whether a segment sent right after a sample reset was captured. If it was dropped, its code is still
+  // whether a segment sent right after a sample reset was captured. If it was dropped, its code is still
   // the oldest held, so the same segment is sent again.
   task automatic resolve_capture(input int k);
     logic [31:0] status;
@@ -1340,12 +1369,14 @@ module sts_tb;
   task automatic test_resets();
     int k;
     int n;
-    int delays [13];
+    int delays [37];
     logic [31:0] status;
     logic [31:0] value;
     logic [31:0] seen;
     logic [31:0] again;
     bit saved_restart;
+    int accepted;
+    accepted = 0;
     next_segment = 0;
     enable();
     run_segment(take_segment());
@@ -1364,7 +1395,9 @@ module sts_tb;
     recover_with(n);
 
     // core reset at each delay after the last sample word: before, during and after acceptance, and in a pass
-    delays = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 14, 20, 60, 300};
+    for (int i = 0; i < 32; i++)
+      delays[i] = i;
+    delays[32:36] = '{40, 60, 100, 300, 1000};
     foreach (delays[i]) begin
       k = take_segment();
       push_code(k);
@@ -1409,7 +1442,7 @@ module sts_tb;
     ready_mode = 1;
     run_segment(take_segment());
     while (frame_fill < 20)
-      @(posedge clk_core);
+      core_tick();
     core_reset();
     ready_mode = 2;
     enable();
@@ -1425,7 +1458,7 @@ module sts_tb;
     k = take_segment();
     push_code(k);
     while (!(code_segment == k && code_word > 0))
-      @(posedge clk_core);
+      core_tick();
     n = take_segment();
     core_reset(CORE_RESET_NS, n);
     code_gaps = 0;
@@ -1439,6 +1472,7 @@ module sts_tb;
     write_params(k);
     send_in_background(k);
     wait_words(seg_words(k) / 2);
+    #(EDGE_CLEARANCE_NS);
     rst_sample_n = 0;
     restart_pending = 1;
     sample_stop = 1;
@@ -1464,6 +1498,7 @@ module sts_tb;
       core_cycles(120);
       reg_read(REG_STATUS, status);
       if (status[BUSY]) begin
+        accepted++;
         restart_pending = saved_restart;
         expect_frame(k);
         restart_pending = 1;
@@ -1479,13 +1514,15 @@ module sts_tb;
       wait_frames();
     end
 
+    $display("resets: %0d of 14 segments met by a sample reset after their last word were accepted", accepted);
+
     // sample reset while armed and idle
     k = take_segment();
     push_code(k);
     wait_code_loaded(codes_completed + 1);
     wait_armed();
     write_params(k);
-    sample_reset();
+    sample_reset(SAMPLE_RESET_NS, 0);
     send_segment(k, 0, 1);
     resolve_capture(k);
 
@@ -1503,7 +1540,7 @@ module sts_tb;
       access_in_background(1, REG_WINDOW, value ^ 32'h2A5);
       wait (reg_req);
       repeat (delay) @(posedge clk_reg);
-      #(1.7 * delay);
+      #(EDGE_CLEARANCE_NS + 1.7 * delay);
       rst_reg_n = 0;
       #(REG_RESET_NS);
       wait (access_done);
@@ -1518,7 +1555,7 @@ module sts_tb;
       access_in_background(0, REG_COARSE, 0);
       wait (reg_req);
       repeat (delay) @(posedge clk_reg);
-      #(1.7 * delay);
+      #(EDGE_CLEARANCE_NS + 1.7 * delay);
       rst_reg_n = 0;
       #(REG_RESET_NS);
       wait (access_done);
@@ -1533,6 +1570,7 @@ module sts_tb;
     // all resets together, in a pass and in a capture, from whatever state they meet
     run_segment(take_segment());
     wait_status(1 << BUSY, 1 << BUSY, 1.0e5, "accepted segment");
+    #(EDGE_CLEARANCE_NS);
     rst_core_n = 0;
     rst_sample_n = 0;
     rst_reg_n = 0;
@@ -1553,6 +1591,7 @@ module sts_tb;
     write_params(k);
     send_in_background(k);
     wait_words(seg_words(k) / 3);
+    #(EDGE_CLEARANCE_NS);
     rst_core_n = 0;
     rst_sample_n = 0;
     rst_reg_n = 0;
@@ -1570,7 +1609,6 @@ module sts_tb;
     errors = 0;
     core_cycle = 0;
     core_checking = 0;
-    sample_checking = 0;
     reg_checking = 0;
     reg_owned = 0;
     enable_off = 1;
@@ -1582,7 +1620,6 @@ module sts_tb;
     sample_gaps = 0;
     sample_stop = 0;
     words_sampled = 0;
-    segments_ended = 0;
     end_cycle = 0;
     ready_mode = 2;
     frame_fill = 0;
@@ -1591,6 +1628,7 @@ module sts_tb;
     drops_expected = 0;
     restart_pending = 1;
     print_segment_cycles = 0;
+    worst_segment_cycles = 0;
     sending = 0;
     access_done = 1;
     next_segment = 0;
@@ -1610,6 +1648,10 @@ module sts_tb;
     code_valid = 0;
     code_data = 0;
     res_ready = 0;
+    res_valid_seen = 0;
+    res_last_seen = 0;
+    res_data_seen = 0;
+    code_ready_seen = 0;
     reg_req = 0;
     reg_we = 0;
     reg_addr = 0;
