@@ -1295,6 +1295,16 @@ module sts_tb;
     expect_frame(k);
     wait_status(1 << BUSY, 1 << BUSY, 1.0e5, "accepted segment");
     expect_refused(1, 0, "while busy");
+
+    // parameters written during the passes belong to the next segment
+    reg_write(REG_WINDOW, seg_param(k, 1) ^ 32'h15);
+    reg_write(REG_COARSE, seg_param(k, 2) ^ 32'h0123_4567);
+    reg_write(REG_GRID_STEP, seg_param(k, 3) ^ 32'h0001_0000);
+    reg_write(REG_STEPS, seg_param(k, 4) ^ 32'h3);
+    reg_write(REG_SHIFT, seg_param(k, 5) ^ 32'h1);
+    reg_read(REG_STATUS, status);
+    if (!status[BUSY])
+      fail("the parameter writes were meant to meet a segment in process, but the block is idle");
     wait_frames();
     reg_read(REG_MAX_TURNAROUND, seen);
     if (seen < 32 || seen > TURNAROUND_BOUND)
