@@ -22,8 +22,8 @@ The design is **not signed off**. It is placed, not yet routed: the clock tree, 
 | Pins | none south, each interface on its edge | 37 west, 115 north, 35 east, 0 south | trial-place-2, 0a43d0d |
 | Scan | 8 chains, one clock each | 6 x 992 on `clk_core`, 490 on `clk_sample`, 80 on `clk_reg` | trial-place-2, 0a43d0d |
 | Static IR drop | 3% per rail | not measured | open |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage`, this landing |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 | `signoff --only mutants`, this landing (listed in `signoff/pending`) |
+| Coverage | 90% of lines and branches | passes | `make test` on a clean clone, f08144c |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 | `make test` on a clean clone, f08144c (listed in `signoff/pending`) |
 | ECO at 124.8 MHz, at most 1,500 cells | signed off | not started | open |
 
 The cell count is above the estimate of the partition hand-off sheet. Each hypothesis row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits that the specification calls for. `ROWS = 2` is the size nearest the estimate (79,382 cells at `ROWS = 3`, see `runs/runs.rst`).
