@@ -490,13 +490,26 @@ module sts_refine #(
       if (start_segment) begin
         turn_max <= '0;
       end else if (pass_start & (turn_count != 8'd0)) begin
-        assert (turnaround <= 8'(TURN_LIMIT));
         if (turnaround > turn_max) begin
           turn_max <= turnaround;
         end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // From a random start the count is not valid until reset has acted, so the
+  // turnaround limit is judged only after the first reset.
+  bit turn_reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_reset_seen <= 1'b1;
+    end else if (turn_reset_seen & !start_segment & pass_start & (turn_count != 8'd0)) begin
+      assert (turnaround <= 8'(TURN_LIMIT));
+    end
+  end
+`endif
 
   // copy of the winning grid cir
   copy_t       copy_state;

@@ -1225,6 +1225,59 @@ module sts_tb;
       fail($sformatf("debug read %s: debug_refused %0d, data 0x%08x_%08x, refusal with data 0 expected", what, refused, high, low));
   endtask
 
+  // register reset in each cycle of a debug read of word 0 of segment k, through the synchronizer and with
+  // the bypass. The core finishes a debug read once it has seen the request, so its core_ack can rise
+  // after core_req has fallen. DBG_ADDR and DBG_DATA must then hold the new word, or still the one before.
+  task automatic debug_reads_met_by_reset(input int k);
+    int other;
+    logic [31:0] other_address;
+    logic [31:0] previous_word;
+    logic [31:0] new_word;
+    logic [31:0] address;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] seen;
+    string what;
+    other = 1;
+    while (other < seg_words(k) && case_samples[sample_base[k] + other] == case_samples[sample_base[k]])
+      other++;
+    if (other == seg_words(k)) begin
+      fail($sformatf("case %s segment %0d: every sample word is alike, so a debug read cannot be told from the one ahead of it", case_name, k));
+      return;
+    end
+    other_address = 32'(((other % 8) << 12) | (other / 8));
+    previous_word = case_samples[sample_base[k] + other];
+    new_word = case_samples[sample_base[k]];
+
+    for (int bypass = 0; bypass < 2; bypass++) begin
+      scan_mode = 1'(bypass);
+      for (int delay = 0; delay < 16; delay++) begin
+        what = $sformatf("a register reset %0d cycles into a debug read, scan_mode %0d", delay, bypass);
+        expect_debug(other % 8, other / 8, previous_word, 0, 32'hFFFF_FFFF, $sformatf("sample word %0d", other));
+        access_in_background(1, REG_DBG_ADDR, 0);
+        wait (reg_req);
+        repeat (delay) @(posedge clk_reg);
+        #(EDGE_CLEARANCE_NS + 1.7 * delay);
+        rst_reg_n = 0;
+        #(REG_RESET_NS);
+        wait (access_done);
+        rst_reg_n = 1;
+        reg_read(REG_ID, seen, 1);
+        if (seen !== 32'h5354_0100 + ROWS)
+          fail($sformatf("ID read in the first cycle after %s gives 0x%08x", what, seen));
+        reg_read(REG_DBG_ADDR, address);
+        reg_read(REG_DBG_DATA, data);
+        reg_read(REG_STATUS, status);
+        if (status[DEBUG_REFUSED])
+          fail($sformatf("STATUS.debug_refused is 1 after %s", what));
+        if (!((address === 0 && data === new_word) || (address === other_address && data === previous_word)))
+          fail($sformatf("DBG_ADDR 0x%08x and DBG_DATA 0x%08x after %s, 0x00000000 and 0x%08x or 0x%08x and 0x%08x expected",
+                         address, data, what, new_word, other_address, previous_word));
+      end
+    end
+    scan_mode = 0;
+  endtask
+
   task automatic test_regs();
     logic [7:0] read_write [7];
     logic [7:0] read_only [8];
@@ -1351,6 +1404,8 @@ module sts_tb;
     if (status[DEBUG_REFUSED])
       fail("STATUS.debug_refused is 1 after a served debug read");
     expect_refused(MEMORY_RESULT + 1, 0, "of memory code 13 after served reads");
+
+    debug_reads_met_by_reset(k);
 
     // normal operation resumes
     enable();
