@@ -17,9 +17,14 @@ create_clock -name clk_reg -period 25.0 [get_ports clk_reg]
 
 # uncertainty
 # Setup uncertainty is 3% of the period, rounded up to the next picosecond.
+# clk_core keeps the 0.25 ns of 120 MHz at the late change's period too.
 foreach clock {clk_core clk_sample clk_reg} {
   set period [get_property [get_clocks $clock] period]
-  set_clock_uncertainty -setup [expr {ceil(30.0 * $period) / 1000.0}] [get_clocks $clock]
+  set uncertainty [expr {ceil(30.0 * $period) / 1000.0}]
+  if {$clock eq "clk_core"} {
+    set uncertainty [expr {max($uncertainty, 0.25)}]
+  }
+  set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
   set_clock_uncertainty -hold 0.05 [get_clocks $clock]
 }
 

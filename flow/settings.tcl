@@ -79,19 +79,34 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tree_core_period 8.0128
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buf_distance 100
-# Each SRAM clock pin gets a leaf buffer of its own beside it. Shared macro
-# leaves ran up to 1.5 mm of wire, and the slow clock slew at the pins raised
-# the SRAMs' hold times by more than a nanosecond at global route. A cluster
-# size of 1 crashes the tree builder, so the diameter keeps each to one pin.
-set cts_macro_cluster_size 4
-set cts_macro_cluster_diameter 50
+set cts_buf_distance 300
+# Clock gates are split into copies of at most this many sinks and this span
+# in um, each placed among its own registers.
+set gate_split_sinks 64
+set gate_split_span 400.0
+# SRAM clock pins are joined to the register tree after it is built, each
+# through a buffer of its own beside the pin, except the bank read clocks.
+set sram_clock_buffer sg13g2_buf_16
+# clock wires longer than this in um are buffered after the tree
+set clock_max_wire 600
+# Subtrees that arrive early are delayed toward a late percentile of their
+# clock's arrivals, in chains of at most balance_chain buffers a round, each
+# taken as balance_step ns at the slow corner.
+set balance_rounds 5
+set balance_percentile 0.99
+set balance_tolerance 0.04
+set balance_step 0.13
+set balance_chain 3
+set balance_cell sg13g2_buf_8
 # legalization after the tree, in sites and rows
 set tree_displacement {1000 150}
 
 # repair
 set hold_margin 0.08
 set setup_margin 0.0
+# on the routed database, against extracted parasitics
+set routed_setup_margin 0.05
+set routed_hold_margin 0.05
 
 # routing
 set signal_layers Metal2-Metal5
@@ -100,7 +115,6 @@ set signal_layers Metal2-Metal5
 # the fast corner and skewed registers in one domain by 1.2 ns.
 set clock_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set antenna_cell sg13g2_antennanp
 # decap cells with their capacitance in fF, an estimate from the gate area
 set decap_cells {sg13g2_decap_8 8.0 sg13g2_decap_4 4.0}
 set decap_target_ff 20000

@@ -5,30 +5,160 @@ set start [clock seconds]
 set ::env(CORE_PERIOD) $tree_core_period
 open_stage $::env(FLOW_DIR)/3_place.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 
-# Bank read clocks (design review R7)
-# Each bank's B_CLK is taken off its clock gate's net while the tree is built,
-# so that the tree builder does not give the macro a branch of its own. It is
-# then joined to the leaf that clocks most of the bank's capture registers,
-# so that the macro and the registers that capture B_DOUT share one leaf.
-set bank_pins {}
-for {set bank 0} {$bank < 8} {incr bank} {
-  set macro [$block findInst "g_bank\\\[$bank\\\].u_bank.u_macro"]
-  set clock_pin [$macro findITerm B_CLK]
-  set gate_net [$clock_pin getNet]
-  $clock_pin disconnect
-  lappend bank_pins $bank $macro $clock_pin $gate_net
+proc location {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [list $x $y]
 }
 
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# SRAM clock pins off the tree
+# The tree builder gives macro clock pins a tree of their own, whose leaves
+# spread up to 1.5 mm (run route-4). Every SRAM clock pin is taken off its
+# net while the tree is built, and joined to the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || $net eq "NULL"} {
+      continue
+    }
+    lappend sram_pins $inst $iterm $net
+    $iterm disconnect
+  }
+}
+
+# clock gate split
+# A gate whose registers spread over a large area is split into copies, each
+# placed at the centre of a compact group of its registers. The copies share
+# the gate's clock, enable and test enable. A single gate drove up to 1,766
+# registers over 1.7 x 0.5 mm, and its own tree took 1.5 ns below the gate,
+# which the rest of the domain could only be delayed to match.
+proc split_groups {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && max($width, $height) <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+            [split_groups [lrange $sorted $half end] $limit $span]]
+}
+
+set gate_copies {}
+set split_gates 0
+set span [expr {round($gate_split_span * $dbu)}]
+foreach gate [$block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [$gate findITerm GCLK]
+  set gate_net [$output getNet]
+  set sinks {}
+  foreach iterm [$gate_net getITerms] {
+    if {$iterm ne $output} {
+      lappend sinks [concat $iterm [location $iterm]]
+    }
+  }
+  dict set gate_copies [$gate_net getName] [list $gate_net]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set groups [split_groups $sinks $gate_split_sinks $span]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr split_gates
+  set master [$gate getMaster]
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      set copy $gate
+      set net $gate_net
+    } else {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_split$index"]
+      set net [odb::dbNet_create $block "[$gate_net getName]_split$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict lappend gate_copies [$gate_net getName] $net
+    }
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+set gates_after 0
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    incr gates_after
+  }
+}
+join_fences
+detailed_placement -max_displacement $tree_displacement
+global_connect
+
+# bank block
+# The tree builder avoids macros but not the 5 um seams between abutting
+# banks, where its branch points fell and were then legalized up to 700 um
+# away. The bank rows are covered by blockages while the tree is built.
+set rows {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set rows [lsort -integer -index 1 $rows]
+set merged {}
+set seam [expr {round(($macro_gap + 0.5) * $dbu)}]
+foreach box $rows {
+  lassign $box x0 y0 x1 y1
+  set last [lindex $merged end]
+  if {[llength $last] && $y0 - [lindex $last 3] <= $seam && $y0 >= [lindex $last 1]} {
+    lassign $last lx0 ly0 lx1 ly1
+    lset merged end [list [expr {min($lx0, $x0)}] $ly0 [expr {max($lx1, $x1)}] [expr {max($ly1, $y1)}]]
+  } else {
+    lappend merged $box
+  }
+}
+set tree_blockages {}
+foreach box $merged {
+  lappend tree_blockages [odb::dbBlockage_create $block {*}$box]
+}
+
+# tree
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buf_distance \
-  -macro_clustering_size $cts_macro_cluster_size \
-  -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -repair_clock_nets
+
+foreach blockage $tree_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # the registers that capture a bank's B_DOUT, through one buffer at most
 proc capture_registers {macro} {
@@ -84,37 +214,319 @@ proc sinks {net} {
   return $count
 }
 
-set joined {}
-foreach {bank macro clock_pin gate_net} $bank_pins {
-  set counts {}
-  foreach reg [capture_registers $macro] {
-    set net [clock_net $reg]
-    if {$net ne "NULL"} {
-      dict incr counts [$net getName]
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  if {![dict size $counts]} {
-    error "bank $bank: no capture register found on B_DOUT"
+  return NULL
+}
+
+# leaf nets of the trees below the given nets, each with the buffer that
+# drives it: nets that clock a register
+proc leaves {roots} {
+  set found {}
+  set stack $roots
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set leaf 1
+        continue
+      }
+      if {[string match *lgcp* [$master getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend stack [$out getNet]
+        }
+      }
+    }
+    if {$leaf} {
+      lappend found $net
+    }
   }
-  # the leaf with most capture registers that has room for one more sink
-  set best ""
-  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
-    set net [$block findNet $name]
-    if {[sinks $net] < $cts_cluster_size} {
-      set best $net
+  return $found
+}
+
+# Bank read clocks (design review R7)
+# Each bank's B_CLK joins the leaf that clocks most of the bank's capture
+# registers, so that the macro and the registers that capture B_DOUT share
+# one leaf.
+set joined {}
+set sram_buffers {}
+set leaf_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach {macro clock_pin gate_net} $sram_pins {
+  set pin_name [[$clock_pin getMTerm] getName]
+  if {$pin_name eq "B_CLK" && [string match *u_bank.u_macro [$macro getName]]} {
+    set counts {}
+    foreach reg [capture_registers $macro] {
+      set net [clock_net $reg]
+      if {$net ne "NULL"} {
+        dict incr counts [$net getName]
+      }
+    }
+    if {![dict size $counts]} {
+      error "[$macro getName]: no capture register found on B_DOUT"
+    }
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $counts]
+    set best ""
+    foreach {name count} $ranked {
+      set net [$block findNet $name]
+      if {[sinks $net] < $cts_cluster_size} {
+        set best $net
+        break
+      }
+    }
+    if {$best eq ""} {
+      set best [$block findNet [lindex $ranked 0]]
+      puts "warning: [$macro getName]: every capture leaf is full; B_CLK joins [$best getName]"
+    }
+    $clock_pin connect $best
+    lappend joined "[$macro getName]:[dict get $counts [$best getName]]/[dict size $counts]"
+    continue
+  }
+
+  # Other SRAM clock pins get a buffer of their own beside the pin, driven
+  # from the net above the nearest leaf of their tree, so that the pin sees a
+  # sharp edge at about the registers' arrival.
+  set here [location $clock_pin]
+  set roots [expr {[dict exists $gate_copies [$gate_net getName]] ? [dict get $gate_copies [$gate_net getName]] : [list $gate_net]}]
+  set candidates {}
+  foreach leaf [leaves $roots] {
+    set leaf_driver [driver $leaf]
+    if {$leaf_driver eq "NULL"} {
+      continue
+    }
+    set parent ""
+    foreach iterm [[$leaf_driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set parent [$iterm getNet]
+      }
+    }
+    if {$parent eq "" || [driver $parent] eq "NULL"} {
+      continue
+    }
+    lappend candidates [list [distance $here [location $leaf_driver]] $parent $leaf]
+  }
+  if {![llength $candidates]} {
+    error "[$macro getName]/$pin_name: no leaf found below [$gate_net getName]"
+  }
+  set chosen ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate reach parent leaf
+    if {[sinks $parent] < $cts_cluster_size} {
+      set chosen $parent
       break
     }
   }
-  if {$best eq ""} {
-    set best [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
-    puts "warning: bank $bank: every capture leaf is full; B_CLK joins [$best getName]"
+  if {$chosen eq ""} {
+    lassign [lindex [lsort -integer -index 0 $candidates] 0] reach parent leaf
+    set chosen $leaf
+    puts "warning: [$macro getName]/$pin_name: no room above the nearest leaf; the buffer hangs on [$leaf getName]"
   }
-  $clock_pin connect $best
-  lappend joined "$bank:[dict get $counts [$best getName]]/[dict size $counts]"
+  set name "sram_clkbuf_[llength $sram_buffers]"
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  set net [odb::dbNet_create $block "${name}_[$gate_net getName]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $chosen
+  [$buffer findITerm X] connect $net
+  $clock_pin connect $net
+  set box [$macro getBBox]
+  lassign $here x y
+  set y [expr {$y <= ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - round(2 * $row_height * $dbu) : [$box yMax] + round($row_height * $dbu)}]
+  $buffer setLocation [expr {$x - [$leaf_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers "[$macro getName]/$pin_name"
 }
 
-# The tree's branch points can fall on the bank block, up to 340 um from the
-# nearest free row, so tree buffers may move further than the default allows.
+# long clock wires
+# Sinks left outside every cluster hung up to 900 um from their leaf buffer,
+# with a clock slew of 0.46 ns at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_max_wire
+
+# legalization
+# Tree buffers whose branch points fell on the bank block move to the nearest
+# free rows, and their displacement is reported.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clkbuf|balance_|wire[0-9]|max_length[0-9])} $name]} {
+    dict set tree_cells $name [$inst getLocation]
+  }
+}
+set_propagated_clock [all_clocks]
+join_fences
+detailed_placement -max_displacement $tree_displacement
+estimate_parasitics -placement
+
+# tree balancing
+# The tree builder balances its levels, not their delays: registers of one
+# clock still differed by 0.6 ns. Each subtree whose sinks all arrive early
+# is delayed as a whole by buffers at its root net, in rounds, toward a late
+# percentile of the clock's arrivals, so that few buffers are needed.
+proc is_sink {inst} {
+  set master [$inst getMaster]
+  return [expr {([$master isSequential] || [$master isBlock]) && ![string match *lgcp* [$master getName]]}]
+}
+
+proc passes_clock {inst} {
+  return [regexp {^sg13g2_(buf|inv|.*lgcp)} [[$inst getMaster] getName]]
+}
+
+# the worst deficit of every tree net's subtree, filled into the array named
+proc deficits {net target name} {
+  upvar #0 $name deficit
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_sink $inst] && [$iterm isClocked]} {
+      set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      set worst [expr {min($worst, $target - $arrival)}]
+    } elseif {[passes_clock $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set worst [expr {min($worst, [deficits [$out getNet] $target $name])}]
+        }
+      }
+    }
+  }
+  set deficit([$net getName]) $worst
+  return $worst
+}
+
+proc children {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && ![is_sink $inst] && [passes_clock $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_arrivals {root} {
+  set found {}
+  set stack [list $root]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [is_sink $inst] && [$iterm isClocked]} {
+        lappend found [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      }
+    }
+    lappend stack {*}[children $net]
+  }
+  return $found
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set balance_buffers 0
+set balance_report {}
+foreach clock {clk_core clk_sample} {
+  set root [[$block findBTerm $clock] getNet]
+  set arrivals [clock_arrivals $root]
+  set target [percentile $arrivals $balance_percentile]
+  set before [spread $arrivals]
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    array unset ::deficit
+    deficits $root $target ::deficit
+    set inserted 0
+    set queue [list [list $root 0.0]]
+    while {[llength $queue]} {
+      lassign [lindex $queue 0] net above
+      set queue [lrange $queue 1 end]
+      set extra [expr {$::deficit([$net getName]) - $above}]
+      set count [expr {$net eq $root ? 0 : min($balance_chain, int(($extra + $balance_tolerance) / $balance_step))}]
+      set name [$net getName]
+      for {set index 0} {$index < $count} {incr index} {
+        set load ""
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            set load $iterm
+            break
+          }
+        }
+        lassign [location [driver $net]] x y
+        insert_buffer -buffer_cell $balance_cell -net [get_nets [$net getName]] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name balance_${clock}_$balance_buffers -net_name balancenet_${clock}_$balance_buffers
+        set net [$load getNet]
+        incr balance_buffers
+        incr inserted
+      }
+      set above [expr {$above + $count * $balance_step}]
+      set kids [children $net]
+      # early registers on a net that also feeds later ones are delayed apart
+      set direct {}
+      set worst 1e9
+      set late 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [is_sink $inst] && [$iterm isClocked]} {
+          set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+          set extra [expr {$target - [get_property [get_pins $pin] arrival_max_rise] - $above}]
+          if {$extra + $balance_tolerance >= $balance_step} {
+            lappend direct [get_pins $pin]
+            set worst [expr {min($worst, $extra)}]
+          } else {
+            set late 1
+          }
+        }
+      }
+      set count [expr {($late || [llength $kids]) && [llength $direct] ? min($balance_chain, int(($worst + $balance_tolerance) / $balance_step)) : 0}]
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [location [driver $net]] x y
+        insert_buffer -buffer_cell $balance_cell -load_pins $direct \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name balance_${clock}_$balance_buffers -net_name balancenet_${clock}_$balance_buffers
+        incr balance_buffers
+        incr inserted
+      }
+      foreach child $kids {
+        lappend queue [list $child $above]
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "balance %s round %d: target %.3f ns, %d buffers" $clock $round $target $inserted]
+    if {!$inserted} {
+      break
+    }
+  }
+  set arrivals [clock_arrivals $root]
+  lappend balance_report [format "%s %.3f to %.3f ns" $clock $before [spread $arrivals]]
+}
+
+# legalization of the balance buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 join_fences
@@ -122,12 +534,27 @@ detailed_placement -max_displacement $tree_displacement
 check_placement -verbose
 global_connect
 
+set moved_far 0
+set moved_max 0
+dict for {name origin} $tree_cells {
+  set moved [expr {double([distance $origin [[$block findInst $name] getLocation]]) / $dbu}]
+  set moved_max [expr {max($moved_max, $moved)}]
+  if {$moved > 50} {
+    incr moved_far
+    puts [format "moved %-50s %6.0f um from %s" $name $moved [lmap value $origin {expr {$value / $dbu}}]]
+  }
+}
+
 write_db $::env(FLOW_DIR)/4_1_cts.odb
 
 set buffers 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+set delays 0
+foreach name [dict keys $tree_cells] {
+  if {[string match delaybuf* $name]} {
+    incr delays
+  } elseif {![string match balance_* $name]} {
     incr buffers
   }
 }
-log_status 4_1_cts $start "$buffers tree buffers; B_CLK on leaves with capture registers (bank:registers on leaf/leaves): $joined"
+log_status 4_1_cts $start [format "%d gates split into %d; %d tree cells, %d delay buffers, %d balance buffers (skew %s); %d moved over 50 um in legalization (at most %.0f um); %d SRAM clock buffers; B_CLK on capture leaves (bank:registers on leaf/leaves): %s" \
+  $split_gates $gates_after $buffers $delays $balance_buffers [join $balance_report {, }] $moved_far $moved_max [llength $sram_buffers] [join $joined { }]]

@@ -8,48 +8,11 @@ set_dont_use $dont_use_cells
 
 # Antenna cells at the SRAMs
 # The SRAM views carry no antenna areas, so the router cannot judge nets
-# that cross a macro's edge. An antenna cell can be put beside each macro
-# input and beside each gate that a macro output drives. With the banks
-# 5.04 um apart, the 3,579 cells left global routing with an overflow of
-# 1,995 over the north banks (run route-3), against 9 congested gcells
-# without them, so they are off until they are placed in the channels.
-set sram_antenna_cells 0
-set antenna_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-proc add_diode {net x y} {
-  global block antenna_master diodes
-  set inst [odb::dbInst_create $block $antenna_master "sram_antenna_$diodes"]
-  incr diodes
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
-foreach inst [$block getInsts] {
-  if {!$sram_antenna_cells || ![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal] || [$iterm isClocked]} {
-      lassign [$iterm getAvgXY] ok x y
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach sink [$net getITerms] {
-        if {[$sink getInst] ne $inst && [$sink isInputSignal]} {
-          lassign [$sink getAvgXY] ok x y
-          add_diode $net $x $y
-        }
-      }
-    }
-  }
-}
-join_fences
-detailed_placement
-check_placement -verbose
-global_connect
+# that cross a macro's edge. An antenna cell beside each macro input and each
+# gate that a macro output drives (3,579 cells) left global routing with an
+# overflow of 1,995 over the north banks (run route-3), against 9 congested
+# gcells without them. None is placed; the kit's stricter antenna deck is
+# run on the final GDS instead.
 
 # global routing
 foreach {layer adjustment} $layer_adjustments {
@@ -86,5 +49,5 @@ write_db $::env(FLOW_DIR)/5_1_grt.odb
 estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-log_status 5_1_grt $start [format "%d SRAM antenna cells; clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns" \
-  $diodes [get_property [get_clocks clk_core] period] $setup $hold]
+log_status 5_1_grt $start [format "clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns" \
+  [get_property [get_clocks clk_core] period] $setup $hold]

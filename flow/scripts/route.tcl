@@ -18,7 +18,6 @@ global_connect
 file mkdir $::env(FLOW_DIR)/reports
 detailed_route -output_drc $::env(FLOW_DIR)/reports/5_2_route_drc.rpt \
   -or_seed $route_seed -verbose 1 -drc_report_iter_step 10
-write_db $::env(FLOW_DIR)/5_2_route_unrepaired.odb
 
 # antennas that the detailed routes left
 set rounds 0
