@@ -83,12 +83,32 @@ $(eval $(call flow_stage,4_cts,4_1_cts,cts_repair))
 # global routing, detailed routing, fill
 $(eval $(call flow_stage,5_1_grt,4_cts,grt))
 $(eval $(call flow_stage,5_2_route,5_1_grt,route))
-$(eval $(call flow_stage,6_final,5_2_route,final))
 
-.PHONY: cts grt route final gds
+# repair on the routed database, from parasitics extracted in a process of
+# its own
+$(FLOW_DIR)/keys/5_3_extract.key: $(FLOW_DIR)/keys/5_2_route.key FORCE
+	$(call write_key,$(FLOW_DIR)/keys/5_2_route.key flow/scripts/extract.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/5_3_extract.spef: $(FLOW_DIR)/keys/5_3_extract.key $(FLOW_DIR)/5_2_route.odb
+	$(OPENROAD) flow/scripts/extract.tcl > $(FLOW_DIR)/logs/5_3_extract.log 2>&1 \
+	  || { rm -f $@; tail -30 $(FLOW_DIR)/logs/5_3_extract.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/STATUS.txt
+
+$(FLOW_DIR)/keys/5_3_repair.key: $(FLOW_DIR)/keys/5_3_extract.key FORCE
+	$(call write_key,$(FLOW_DIR)/keys/5_3_extract.key flow/scripts/repair_routed.tcl flow/scripts/reroute.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/keys/5_3_repair.key $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_extract.spef
+	$(OPENROAD) flow/scripts/repair_routed.tcl > $(FLOW_DIR)/logs/5_3_repair.log 2>&1 \
+	  || { rm -f $@; tail -30 $(FLOW_DIR)/logs/5_3_repair.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/STATUS.txt
+
+$(eval $(call flow_stage,6_final,5_3_repair,final))
+
+.PHONY: cts grt route repair final gds
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+repair: $(FLOW_DIR)/5_3_repair.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # GDS: the stock stream-out of the final DEF, with the kit's cell and SRAM layouts

@@ -1,0 +1,37 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/reroute.tcl
+set start [clock seconds]
+
+open_stage $::env(FLOW_DIR)/5_2_route.odb 1
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_DIR)/5_3_extract.spef
+}
+file mkdir $::env(FLOW_DIR)/reports
+
+set before [snapshot]
+set nets_before [net_snapshot]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# repair against the extracted parasitics
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $routed_hold_margin -repair_tns 100
+legalize_changed $before $tree_displacement
+
+# new routes
+set rerouted [unroute_changed $before $nets_before]
+global_route -end_incremental
+set rounds [route_again $::env(FLOW_DIR)/reports/5_3_repair_drc.rpt $::env(FLOW_DIR)/reports/5_3_antennas.rpt]
+
+write_db $::env(FLOW_DIR)/5_3_repair.odb
+
+lassign [changes $before] added resized moved
+log_status 5_3_repair $start [format "extracted clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns before repair; %d cells added, %d resized, %d moved, %d nets rerouted, %d routing violations, %d antenna rounds" \
+  [get_property [get_clocks clk_core] period] $setup_before $hold_before $added $resized $moved $rerouted [detailed_route_num_drvs] $rounds]

@@ -1,0 +1,105 @@
+# Procedures shared by the repair on the routed database and the late
+# change's rounds: a record of the cells and nets, legalization of new and
+# resized cells only, and new routes for the nets that changed.
+
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+proc net_snapshot {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return $nets
+}
+
+# Cells that kept their master are locked, so that only new and resized
+# cells move.
+proc legalize_changed {before displacement} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fences
+  detailed_placement -max_displacement $displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# The wires of every net that lost, gained or moved a pin are removed, for
+# global routing to give them new guides. Returns their number.
+proc unroute_changed {before nets_before} {
+  set after [snapshot]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {$touched || ![dict exists $before $inst_name] || [dict get $after $inst_name] ne [dict get $before $inst_name]} {
+        set touched 1
+        break
+      }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# detailed routing and up to three rounds of antenna repair; returns the rounds
+proc route_again {report antennas} {
+  global route_seed
+  detailed_route -output_drc $report -or_seed $route_seed -verbose 1 -drc_report_iter_step 10
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $report -or_seed $route_seed -verbose 1
+    incr rounds
+  }
+  check_antennas -report_file $antennas
+  return $rounds
+}
+
+# cells added, resized and moved against a snapshot, fill aside
+proc changes {before} {
+  set added 0
+  set resized 0
+  set moved 0
+  dict for {name cell} [snapshot] {
+    if {![dict exists $before $name]} {
+      if {![string match FILLER* $name]} {
+        incr added
+      }
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $cell 0]} {
+      incr resized
+    } elseif {[lrange [dict get $before $name] 1 2] ne [lrange $cell 1 2]} {
+      incr moved
+    }
+  }
+  return [list $added $resized $moved]
+}
