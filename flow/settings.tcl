@@ -69,7 +69,7 @@ set sync_first_stage {(u_sync[^.]*|u_rst_[^.]*)\.stage1}
 set scan_band 40.0
 
 # placement
-set place_density 0.70
+set place_density 0.62
 set cell_padding 0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -80,6 +80,9 @@ set tree_core_period 8.0128
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buf_distance 300
+# buffer at each bank channel's east mouth, and its distance from the banks in um
+set channel_tap_buffer sg13g2_buf_16
+set channel_tap_offset 15.0
 # Clock gates are split into copies of at most this many sinks and this span
 # in um, each placed among its own registers.
 set gate_split_sinks 64
@@ -88,7 +91,7 @@ set gate_split_span 400.0
 # through a buffer of its own beside the pin, except the bank read clocks.
 set sram_clock_buffer sg13g2_buf_16
 # clock wires longer than this in um are buffered after the tree
-set clock_max_wire 600
+set clock_max_wire 400
 # Subtrees that arrive early are delayed toward a late percentile of their
 # clock's arrivals, in chains of at most balance_chain buffers a round, each
 # taken as balance_step ns at the slow corner.
@@ -102,6 +105,12 @@ set balance_cell sg13g2_buf_8
 set tree_displacement {1000 150}
 
 # repair
+# Slew and capacitance are repaired to this share in percent below their
+# limits, for the error of the estimates: route-5 left 75 slew and 86
+# capacitance misses after its repair on the routed database.
+set slew_margin 20
+set cap_margin 20
+set bus_buffer sg13g2_buf_8
 set hold_margin 0.08
 set setup_margin 0.0
 # on the routed database, against extracted parasitics

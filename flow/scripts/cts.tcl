@@ -119,6 +119,45 @@ join_fences
 detailed_placement -max_displacement $tree_displacement
 global_connect
 
+# channel taps
+# No vertical clock layer crosses an SRAM, so a clock net from above the bank
+# block into a bank channel went around the block: 1.8 mm of wire for 0.4 mm
+# of distance in route-5, and banks clocked up to 0.9 ns late. The sinks of
+# each root clock inside a channel are fed through a buffer at the channel's
+# east mouth, which the tree builder treats as the root of a tree of its own.
+set channels [bank_channels]
+set tap_master [[ord::get_db] findMaster $channel_tap_buffer]
+set taps {}
+foreach clock {clk_core clk_sample} {
+  set root [[$block findBTerm $clock] getNet]
+  foreach channel $channels {
+    lassign $channel y west east members
+    set moved {}
+    foreach iterm [$root getITerms] {
+      set group [[$iterm getInst] getGroup]
+      if {[$iterm isInputSignal] && $group ne "NULL" && [$group getName] in $members} {
+        lappend moved $iterm
+      }
+    }
+    if {![llength $moved]} {
+      continue
+    }
+    set name "channel_tap_${clock}_[llength $taps]"
+    set tap [odb::dbInst_create $block $tap_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$tap findITerm A] connect $root
+    [$tap findITerm X] connect $net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $tap setLocation [expr {$east + round($channel_tap_offset * $dbu)}] [expr {$y - [$tap_master getHeight] / 2}]
+    $tap setPlacementStatus PLACED
+    lappend taps "$name:[llength $moved]"
+  }
+}
+
 # bank block
 # The tree builder avoids macros but not the 5 um seams between abutting
 # banks, where its branch points fell and were then legalized up to 700 um
@@ -158,6 +197,26 @@ clock_tree_synthesis -sink_clustering_enable \
 
 foreach blockage $tree_blockages {
   odb::dbBlockage_destroy $blockage
+}
+
+# A clock gate drives its tree through one buffer, which stood up to 400 um
+# away: the gate's own output is weak. The buffer is moved beside the gate.
+set gate_roots 0
+foreach gate [$block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match clkbuf* [[lindex $loads 0] getName]]} {
+    lassign [$gate getLocation] x y
+    [lindex $loads 0] setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    incr gate_roots
+  }
 }
 
 # the registers that capture a bank's B_DOUT, through one buffer at most
@@ -292,6 +351,13 @@ foreach {macro clock_pin gate_net} $sram_pins {
       puts "warning: [$macro getName]: every capture leaf is full; B_CLK joins [$best getName]"
     }
     $clock_pin connect $best
+    # the leaf buffer moves beside the pin, so that B_CLK is its nearest sink
+    # and the read path gains the wire to the capture registers
+    set leaf_buffer [[driver $best] getInst]
+    set box [$macro getBBox]
+    lassign [location $clock_pin] x y
+    set y [expr {$y <= ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - round(2 * $row_height * $dbu) : [$box yMax] + round($row_height * $dbu)}]
+    $leaf_buffer setLocation [expr {$x - [[$leaf_buffer getMaster] getWidth] / 2}] $y
     lappend joined "[$macro getName]:[dict get $counts [$best getName]]/[dict size $counts]"
     continue
   }
@@ -349,6 +415,34 @@ foreach {macro clock_pin gate_net} $sram_pins {
   lappend sram_buffers "[$macro getName]/$pin_name"
 }
 
+# clock fanout
+# The tree builder gave some tree roots 16 buffers, against the fanout limit
+# of 8. Their loads are split into groups by position, each behind a buffer.
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [driver $net] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat $iterm [location $iterm]]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set groups [split_groups $loads $cts_cluster_size [expr {round(1e6 * $dbu)}]]
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]) / $dbu}]
+    set pins [lmap load $group {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_fanout_$fanout_buffers -net_name clock_fanout_net_$fanout_buffers
+    incr fanout_buffers
+  }
+}
+
 # long clock wires
 # Sinks left outside every cluster hung up to 900 um from their leaf buffer,
 # with a clock slew of 0.46 ns at the slow corner.
@@ -362,14 +456,22 @@ repair_clock_nets -max_wire_length $clock_max_wire
 set tree_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clkbuf|balance_|wire[0-9]|max_length[0-9])} $name]} {
+  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clkbuf|balance_|clock_fanout|channel_tap|wire[0-9]|max_length[0-9])} $name]} {
     dict set tree_cells $name [$inst getLocation]
   }
 }
 set_propagated_clock [all_clocks]
 join_fences
 detailed_placement -max_displacement $tree_displacement
-estimate_parasitics -placement
+
+# Balancing reads parasitics from a global route: placement estimates missed
+# the detours of clock nets around the bank block by up to 0.7 ns.
+set_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 20
+estimate_parasitics -global_routing
 
 # tree balancing
 # The tree builder balances its levels, not their delays: registers of one
@@ -379,6 +481,10 @@ estimate_parasitics -placement
 proc is_sink {inst} {
   set master [$inst getMaster]
   return [expr {([$master isSequential] || [$master isBlock]) && ![string match *lgcp* [$master getName]]}]
+}
+
+proc balanced_pin {iterm} {
+  return [expr {[is_sink [$iterm getInst]] && [$iterm isClocked]}]
 }
 
 proc passes_clock {inst} {
@@ -394,7 +500,7 @@ proc deficits {net target name} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_sink $inst] && [$iterm isClocked]} {
+    if {[balanced_pin $iterm]} {
       set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
       set worst [expr {min($worst, $target - $arrival)}]
     } elseif {[passes_clock $inst]} {
@@ -432,7 +538,7 @@ proc clock_arrivals {root} {
     set stack [lrange $stack 0 end-1]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [is_sink $inst] && [$iterm isClocked]} {
+      if {![$iterm isOutputSignal] && [balanced_pin $iterm]} {
         lappend found [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
       }
     }
@@ -461,12 +567,13 @@ foreach clock {clk_core clk_sample} {
     array unset ::deficit
     deficits $root $target ::deficit
     set inserted 0
+    global_route -start_incremental
     set queue [list [list $root 0.0]]
     while {[llength $queue]} {
       lassign [lindex $queue 0] net above
       set queue [lrange $queue 1 end]
       set extra [expr {$::deficit([$net getName]) - $above}]
-      set count [expr {$net eq $root ? 0 : min($balance_chain, int(($extra + $balance_tolerance) / $balance_step))}]
+      set count [expr {$net eq $root || $::deficit([$net getName]) > 1e8 ? 0 : min($balance_chain, int(($extra + $balance_tolerance) / $balance_step))}]
       set name [$net getName]
       for {set index 0} {$index < $count} {incr index} {
         set load ""
@@ -492,7 +599,7 @@ foreach clock {clk_core clk_sample} {
       set late 0
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [is_sink $inst] && [$iterm isClocked]} {
+        if {![$iterm isOutputSignal] && [balanced_pin $iterm]} {
           set pin "[$inst getName]/[[$iterm getMTerm] getName]"
           set extra [expr {$target - [get_property [get_pins $pin] arrival_max_rise] - $above}]
           if {$extra + $balance_tolerance >= $balance_step} {
@@ -516,7 +623,8 @@ foreach clock {clk_core clk_sample} {
         lappend queue [list $child $above]
       }
     }
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     puts [format "balance %s round %d: target %.3f ns, %d buffers" $clock $round $target $inserted]
     if {!$inserted} {
       break
@@ -556,5 +664,5 @@ foreach name [dict keys $tree_cells] {
     incr buffers
   }
 }
-log_status 4_1_cts $start [format "%d gates split into %d; %d tree cells, %d delay buffers, %d balance buffers (skew %s); %d moved over 50 um in legalization (at most %.0f um); %d SRAM clock buffers; B_CLK on capture leaves (bank:registers on leaf/leaves): %s" \
-  $split_gates $gates_after $buffers $delays $balance_buffers [join $balance_report {, }] $moved_far $moved_max [llength $sram_buffers] [join $joined { }]]
+log_status 4_1_cts $start [format "channel taps %s; %d gate roots moved beside their gates; %d buffers for fanout; %d gates split into %d; %d tree cells, %d delay buffers, %d balance buffers (skew %s); %d moved over 50 um in legalization (at most %.0f um); %d SRAM clock buffers; B_CLK on capture leaves (bank:registers on leaf/leaves): %s" \
+  [join $taps { }] $gate_roots $fanout_buffers $split_gates $gates_after $buffers $delays $balance_buffers [join $balance_report {, }] $moved_far $moved_max [llength $sram_buffers] [join $joined { }]]

@@ -10,7 +10,7 @@ set_dont_use $dont_use_cells
 set cells_before [llength [$block getInsts]]
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set joined [join_fences]
 detailed_placement -max_displacement $tree_displacement

@@ -25,7 +25,7 @@ global_route -congestion_iterations 50 -verbose \
 
 # repair against global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 join_fences
 detailed_placement

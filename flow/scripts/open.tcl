@@ -122,3 +122,34 @@ proc join_fences {} {
   }
   return $joined
 }
+
+# Bank channels from the fences: for each channel its centre y, west and
+# east ends in database units, and the names of its fence groups.
+proc bank_channels {} {
+  global channel_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channels {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found -1
+    for {set index 0} {$index < [llength $channels]} {incr index} {
+      if {abs([lindex $channels $index 0] - $center) < round($channel_height * $dbu)} {
+        set found $index
+      }
+    }
+    if {$found < 0} {
+      lappend channels [list $center [$box xMin] [$box xMax] [list [$group getName]]]
+    } else {
+      lassign [lindex $channels $found] y west east members
+      lset channels $found [list [expr {($y + $center) / 2}] [expr {min($west, [$box xMin])}] \
+        [expr {max($east, [$box xMax])}] [concat $members [$group getName]]]
+    }
+  }
+  return $channels
+}
