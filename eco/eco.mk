@@ -1,0 +1,44 @@
+ECO_DIR ?= build/eco
+ECO_BASE ?= build/flow/6_final.odb
+ECO_LIMIT ?= 1500
+ECO_CONFIG := signoff/sts_eco.toml
+ECO_COUNT = $(PIN) openroad -python -no_init -no_splash -exit eco/count_changes.py
+
+.PHONY: eco-count eco-validate
+
+# disturbance against the routed base database
+# The databases are not prerequisites, so that a count never starts a rebuild
+# of the base flow. A missing database fails the count.
+eco-count:
+	@mkdir -p $(ECO_DIR)
+	$(ECO_COUNT) $(ECO_BASE) $(ECO_DIR)/6_final.odb --limit $(ECO_LIMIT) > $(ECO_DIR)/count.txt 2>&1; \
+	  status=$$?; cat $(ECO_DIR)/count.txt; exit $$status
+
+eco-validate:
+	$(SIGNOFF) validate $(ECO_CONFIG)
+
+# round 1 on a copy of the routed base database
+ECO_OPENROAD = ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+ECO_ORFS_DIR := $(ECO_DIR)/orfs
+ECO_ORFS_RESULTS := $(ECO_ORFS_DIR)/results/ihp-sg13g2/sts/base
+
+.PHONY: eco eco-gds
+
+$(ECO_DIR)/base.spef: $(FLOW_DIR)/6_final.odb eco/extract.tcl
+	@mkdir -p $(ECO_DIR)/logs
+	$(ECO_OPENROAD) eco/extract.tcl > $(ECO_DIR)/logs/extract.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/logs/extract.log; exit 1; }
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/base.spef eco/round_1.tcl flow/scripts/reroute.tcl $(FLOW_COMMON)
+	$(ECO_OPENROAD) eco/round_1.tcl > $(ECO_DIR)/logs/round_1.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/logs/round_1.log; exit 1; }
+	@tail -1 $(ECO_DIR)/STATUS.txt
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
+	@mkdir -p $(ECO_ORFS_RESULTS)
+	cp $(ECO_DIR)/6_final.def $(ECO_ORFS_RESULTS)/6_final.def
+	$(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO_ORFS_DIR) NUM_CORES=$(NUM_CORES) do-gds > $(ECO_DIR)/logs/gds.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/logs/gds.log; exit 1; }
+	cp $(ECO_ORFS_RESULTS)/6_final.gds $@
+
+eco: $(ECO_DIR)/6_final.odb
+eco-gds: $(ECO_DIR)/6_final.gds
