@@ -8,6 +8,8 @@ export TMPDIR ?= /tmp
 all: place
 
 include flow/flow.mk
+include flow/views.mk
+include eco/eco.mk
 
 # reference model and vectors
 vectors:
@@ -40,18 +42,34 @@ scan-shift: $(FLOW_DIR)/6_final.odb
 	$(PYTHON) flow/check/scan_shift.py --odb $(FLOW_DIR)/6_final.odb --out build/scan_shift
 
 # what CI runs on every landing
-test ci: model-test mutants flow-ci early check-floorplan xcheck
+test ci: model-test mutants flow-ci early check-floorplan xcheck eco-validate
 
-# the whole sign-off, outside CI: the flow to GDS, the sign-off command, and
-# the project's own checks and reports; run with -k so that every part runs
-.PHONY: signoff-run check-final final-reports
-signoff: signoff-run scan-shift xcheck check-final final-reports
+# the whole sign-off, outside CI: the base flow and the late change to GDS,
+# the sign-off command on both, and the project's own checks and reports; run
+# with -k so that every part runs, and with RECORD=--record to renew
+# runs/signoff.csv
+RECORD ?=
+.PHONY: signoff-run check-final final-reports eco-signoff-run eco-checks eco-views
+signoff: signoff-run scan-shift xcheck check-final final-reports views check-views eco-signoff-run eco-checks eco-views
 
 signoff-run: gds
-	$(SIGNOFF) run signoff/sts.toml --out build/signoff/sts
+	$(SIGNOFF) run signoff/sts.toml $(RECORD) --out build/signoff/sts
+
+eco-signoff-run: eco-gds
+	$(SIGNOFF) run signoff/sts_eco.toml --out build/signoff/sts_eco
+
+# the late change: disturbance count, scan shift and floorplan on its database
+eco-checks: eco-count
+	$(PYTHON) flow/check/scan_shift.py --odb $(ECO_DIR)/6_final.odb --out build/scan_shift_eco
+	$(PYTHON) flow/check/check_floorplan.py --final $(ECO_DIR)/6_final.odb
+	CORE_PERIOD=8.0128 STAGE=6_final FLOW_DIR=$(ECO_DIR) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  flow/scripts/report_final.tcl > $(ECO_DIR)/logs/final_8.0128.log 2>&1
+	STAGE=6_final FLOW_DIR=$(ECO_DIR) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  flow/scripts/report_clocks.tcl > $(ECO_DIR)/logs/report_clocks.log 2>&1
+	@tail -3 $(ECO_DIR)/STATUS.txt
 
 check-final: $(FLOW_DIR)/6_final.odb
-	$(PYTHON) flow/check/check_floorplan.py $(FLOW_DIR)/6_final.odb
+	$(PYTHON) flow/check/check_floorplan.py --final $(FLOW_DIR)/6_final.odb
 
 final-reports: $(FLOW_DIR)/6_final.odb flow/scripts/report_clocks.tcl flow/scripts/report_final.tcl flow/scripts/parasitics.tcl
 	STAGE=6_final $(OPENROAD) flow/scripts/report_clocks.tcl > $(FLOW_DIR)/logs/report_clocks.log 2>&1
@@ -63,4 +81,8 @@ final-reports: $(FLOW_DIR)/6_final.odb flow/scripts/report_clocks.tcl flow/scrip
 	@tail -3 $(FLOW_DIR)/STATUS.txt
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/eco build/signoff
+
+# hand-off views of the late change's revision
+eco-views: eco-gds
+	$(MAKE) --no-print-directory views check-views VIEW_REV=$(ECO_DIR)

@@ -89,6 +89,61 @@ def check_utilization(block, value, report):
                   f"macros {macros / 1e6:.3f} mm2, core {core_area / 1e6:.3f} mm2")
 
 
+# Local density of the final placement, held for the late change: standard
+# cells (fill and decap aside) over the free area of each bin, in bins that
+# are at least half free of macros.
+DENSITY_BIN_UM = 50.0
+DENSITY_LIMIT_PCT = 70.0
+
+
+def check_density(block, report):
+    core = block.getCoreArea()
+    step = int(round(DENSITY_BIN_UM * block.getDbUnitsPerMicron()))
+    columns = (core.dx() + step - 1) // step
+    rows = (core.dy() + step - 1) // step
+    cells = [[0] * rows for _ in range(columns)]
+    blocked = [[0] * rows for _ in range(columns)]
+
+    def add(grid, box):
+        for column in range(max(0, (box.xMin() - core.xMin()) // step),
+                            min(columns - 1, (box.xMax() - core.xMin()) // step) + 1):
+            x0 = core.xMin() + column * step
+            width = min(box.xMax(), x0 + step) - max(box.xMin(), x0)
+            if width <= 0:
+                continue
+            for row in range(max(0, (box.yMin() - core.yMin()) // step),
+                             min(rows - 1, (box.yMax() - core.yMin()) // step) + 1):
+                y0 = core.yMin() + row * step
+                height = min(box.yMax(), y0 + step) - max(box.yMin(), y0)
+                if height > 0:
+                    grid[column][row] += width * height
+
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            add(blocked, inst.getBBox())
+        elif not master.isFiller():
+            add(cells, inst.getBBox())
+    densities = []
+    for column in range(columns):
+        for row in range(rows):
+            x0 = core.xMin() + column * step
+            y0 = core.yMin() + row * step
+            area = (min(x0 + step, core.xMax()) - x0) * (min(y0 + step, core.yMax()) - y0)
+            free = area - blocked[column][row]
+            if free > area / 2:
+                densities.append((100.0 * cells[column][row] / free, microns(block, x0), microns(block, y0)))
+    if not densities:
+        report.result("density", False, "no bin to judge")
+        return
+    densities.sort(reverse=True)
+    over = sum(1 for density in densities if density[0] > DENSITY_LIMIT_PCT)
+    worst, x, y = densities[0]
+    report.result("density", over == 0,
+                  f"{over} of {len(densities)} bins of {DENSITY_BIN_UM:.0f} um over {DENSITY_LIMIT_PCT:.0f}%, "
+                  f"worst {worst:.1f}% at ({x:.0f}, {y:.0f}) um")
+
+
 class Outline:
     def __init__(self, x0, y0, x1, y1):
         self.x0, self.y0, self.x1, self.y1 = x0, y0, x1, y1
@@ -422,8 +477,10 @@ def check_supplies(block, report):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_floorplan.py DATABASE.odb")
+    final = "--final" in sys.argv[1:]
+    arguments = [argument for argument in sys.argv[1:] if argument != "--final"]
+    if len(arguments) != 1:
+        sys.exit("usage: check_floorplan.py [--final] DATABASE.odb")
     try:
         import odb
     except ImportError:
@@ -431,7 +488,7 @@ def main():
 
     value, words = settings()
     db = odb.dbDatabase.create()
-    odb.read_db(db, sys.argv[1])
+    odb.read_db(db, arguments[0])
     block = db.getChip().getBlock()
     report = Report()
     check_outline(block, value, report)
@@ -441,6 +498,8 @@ def main():
     check_scan(block, value, words, report)
     check_layers(block, value, report)
     check_supplies(block, report)
+    if final:
+        check_density(block, report)
     print(f"{report.failures} failed" if report.failures else "floorplan check passed")
     sys.exit(1 if report.failures else 0)
 
