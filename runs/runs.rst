@@ -90,6 +90,18 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 0 router markers; KLayout main rules clean
      - 1.129 mm2
      - 55.6%
+   * - route-5
+     - 619d0b6
+     - GDS and sign-off
+     - 2370 x 1975
+     - -0.301 ns (sign-off, extracted)
+     - -0.52 ns (2 endpoints)
+     - -0.997 ns (routed report)
+     - +0.025 ns slow, hold passes at every corner (sign-off)
+     - 0
+     - 0 router markers; KLayout main rules clean
+     - 1.112 mm2
+     - 55.2%
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
@@ -114,7 +126,7 @@ Synthesis of both sizes, standard cells without the synthesis buffers and ties t
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, and that of route-2 and route-3 in ``route_2_3.rst``.
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, and that of route-5 in ``route_5.rst``.
 
 Last RTL changes before freeze
 ------------------------------
