@@ -17,23 +17,30 @@ eco-count:
 eco-validate:
 	$(SIGNOFF) validate $(ECO_CONFIG)
 
-# round 1 on a copy of the routed base database
-ECO_OPENROAD = ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# round 1 on a copy of the routed base database, timed with the base
+# sign-off's parasitics
+ECO_PARASITICS ?= build/signoff/sts/parasitics
+ECO_OPENROAD = ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_PARASITICS=$(ECO_PARASITICS) \
+	$(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ECO_ORFS_DIR := $(ECO_DIR)/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS_DIR)/results/ihp-sg13g2/sts/base
 
 .PHONY: eco eco-gds
 
-$(ECO_DIR)/base.spef: $(FLOW_DIR)/6_final.odb eco/extract.tcl
-	@mkdir -p $(ECO_DIR)/logs
-	$(ECO_OPENROAD) eco/extract.tcl > $(ECO_DIR)/logs/extract.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/logs/extract.log; exit 1; }
+$(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef:
+	@echo "$@ not found: the base revision's sign-off (make signoff-run) writes it"; exit 1
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/base.spef eco/round_1.tcl flow/scripts/reroute.tcl $(FLOW_COMMON)
+$(ECO_DIR)/6_final.odb: $(FLOW_DIR)/6_final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+	  eco/round_1.tcl flow/scripts/reroute.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_DIR)/logs
 	$(ECO_OPENROAD) eco/round_1.tcl > $(ECO_DIR)/logs/round_1.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/logs/round_1.log; exit 1; }
 	@tail -1 $(ECO_DIR)/STATUS.txt
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
-	@mkdir -p $(ECO_ORFS_RESULTS)
+	@mkdir -p $(ECO_ORFS_RESULTS) $(ECO_ORFS_DIR)/logs/ihp-sg13g2/sts/base $(ECO_ORFS_DIR)/reports/ihp-sg13g2/sts/base
+	@# the stream-out needs the objects that the base flow's synthesis made
+	rm -rf $(ECO_ORFS_DIR)/objects
+	cp -r $(ORFS_DIR)/objects $(ECO_ORFS_DIR)/objects
 	cp $(ECO_DIR)/6_final.def $(ECO_ORFS_RESULTS)/6_final.def
 	$(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CURDIR)/$(ECO_ORFS_DIR) NUM_CORES=$(NUM_CORES) do-gds > $(ECO_DIR)/logs/gds.log 2>&1 \

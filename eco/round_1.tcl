@@ -2,18 +2,26 @@ source [file normalize [file dirname [info script]]/../flow/scripts/open.tcl]
 source [file normalize [file dirname [info script]]/../flow/scripts/reroute.tcl]
 set start [clock seconds]
 
-# Late change, round 1: timing repair at 8.0128 ns on a copy of the routed
-# base database. Sizing, buffering and moves only: no gate is cloned, no
-# buffer is removed and no input is swapped, and the clock nets stay as built.
-set eco_setup_margin 0.03
+# Late change, round 1: slew, capacitance and timing repair at 8.0128 ns on
+# a copy of the routed base database. Sizing, buffering and moves only: no
+# gate is cloned, no buffer is removed and no input is swapped, and the clock
+# nets stay as built.
+set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+# buffers that the round inserts drive nets it can only estimate
+set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
+# The round times the base with the sign-off command's own parasitics of
+# it, one SPEF for each corner: the flow's extraction had a tenth of the
+# kit's via resistance and no corner spread, and saw +0.17 ns where sign-off
+# saw -0.21 ns. Nets that the round changes are timed on wire-load models
+# (EST-0027), so new buffers are no weaker than sg13g2_buf_4.
 set ::env(FLOW_DIR) $::env(ECO_DIR)
 open_stage $::env(ECO_BASE) 1
 set block [ord::get_db_block]
-set_dont_use $dont_use_cells
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_DIR)/base.spef
+set_dont_use [concat $dont_use_cells $eco_dont_use]
+foreach corner {slow fast} file {slow_1p08V_125C fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
 }
 file mkdir $::env(ECO_DIR)/reports
 
@@ -36,6 +44,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100 \
