@@ -102,6 +102,18 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 0 router markers; KLayout main rules clean
      - 1.112 mm2
      - 55.2%
+   * - route-6
+     - 2d4b5be (clean checkout, make -k signoff)
+     - GDS and sign-off, late change
+     - 2370 x 1975
+     - +0.107 ns (sign-off, extracted)
+     - 0
+     - -0.213 ns (sign-off extraction, 6 endpoints)
+     - +0.027 ns, passes at every corner (sign-off)
+     - 0
+     - 0 router markers; KLayout main rules clean
+     - 1.120 mm2
+     - 55.4%
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
@@ -126,7 +138,7 @@ Synthesis of both sizes, standard cells without the synthesis buffers and ties t
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, and that of route-5 in ``route_5.rst``.
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, and that of the late change's round in ``eco_round_1.rst``.
 
 Last RTL changes before freeze
 ------------------------------

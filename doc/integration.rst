@@ -1,0 +1,660 @@
+STS estimator integration
+=========================
+
+The STS estimator (``sts``) is delivered to the chip as a hard block on IHP SG13G2. It is a flat layout of standard cells and twelve SRAMs in a rectangular die of 2,370 x 1,975 um, with its pins on the north, west and east edges and its supply pins on TopMetal1. Its function, ports and registers are given in the STS estimator specification and the STS estimator interface. Two revisions are delivered with the same outline, pins, macro placement and clock tree: the base revision with ``clk_core`` at 120 MHz, and the late-change revision at 124.8 MHz (partition hand-off sheet, Late change).
+
+Figures taken from a layout name their run. Run route-4 is the flow of commit d6ca00e on the RTL of commit 7e14dd9, recorded at commit 7129077, and it is the last run that the sign-off command has judged. The block is not signed off, and its misses are listed under Open items.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 0, 0 to 2,370.00, 1,975.00 um (4.681 mm2), width exactly 1.2 times the height
+   * - Core
+     - 17.76, 18.90 to 2,352.48, 1,954.26 um (2,334.72 x 1,935.36 um), on the rows and sites of the kit
+   * - Macros
+     - 12 SRAMs, 1.383 mm2
+   * - Standard-cell utilization
+     - 55.6% of the core, macros counted (route-4)
+
+The outline was fixed at RTL freeze and is held by the locked limits (die area and aspect ratio). It does not change in the late-change revision.
+
+Pins
+----
+
+Each signal pin is a rectangle on the die edge, on a routing track of its layer, and is locked. No pin is placed on the south edge. Positions are pin centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pitch
+     - Pin size
+     - Span
+     - Interfaces
+   * - north
+     - Metal4
+     - 115
+     - 3.84 um
+     - 0.2 x 0.8 um
+     - x from 991.68 to 1,429.44 um
+     - scan, register port, ``clk_reg``, ``rst_reg_n``, ``clk_core``, ``rst_core_n``, code stream
+   * - west
+     - Metal3
+     - 37
+     - 5.04 um
+     - 0.8 x 0.2 um
+     - y from 520.38 to 701.82 um
+     - sample stream, ``clk_sample``, ``rst_sample_n``
+   * - east
+     - Metal3
+     - 35
+     - 5.04 um
+     - 0.8 x 0.2 um
+     - y from 1,433.46 to 1,604.82 um
+     - result stream
+   * - south
+     -
+     - 0
+     -
+     -
+     -
+     -
+
+Each group sits next to the logic that registers it. The west pins are centred on the bank block between its two channels, the east pins lie between the bank block and the CIR SRAM of row 0, and the north pins lie between the halos of the result SRAM and the code SRAM. The partition hand-off sheet places the sample front end next to the west edge and the ranging processor next to the east edge, and the code stream comes from the DRBG across the chip. The position of every pin is given under Pin positions.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Base revision
+     - Late-change revision
+     - Shift mode
+   * - ``clk_core``
+     - north
+     - 8.3333 ns (120.0 MHz, system PLL)
+     - 8.0128 ns (124.8 MHz, chip-rate divider, chip rate over four)
+     - 40 ns
+   * - ``clk_sample``
+     - west
+     - 8.0128 ns (124.8 MHz)
+     - 8.0128 ns
+     - 40 ns
+   * - ``clk_reg``
+     - north
+     - 25 ns (40 MHz)
+     - 25 ns
+     - 40 ns
+
+The three clocks are asynchronous to each other in both revisions. This holds for ``clk_core`` and ``clk_sample`` after the late change too, although both then run at 124.8 MHz. The block assumes no phase or frequency relation between any two of them, and the chip's constraints must keep them asynchronous. The block contains no clock divider. In the late-change revision the output of the chip's divider is brought to the ``clk_core`` pin as a clock.
+
+Setup uncertainty is 3% of the period, rounded up to the next picosecond (0.25 ns on ``clk_core`` at both periods, 0.241 ns on ``clk_sample`` and 0.75 ns on ``clk_reg``), and hold uncertainty is 0.05 ns. In the shift mode the setup uncertainty is 1.2 ns. Every mode uses 5% early and late derates.
+
+The clock tree was built once, at the late change's period, and is frozen in the late change. Its insertion delay at the registers, as late arrivals with the 5% derate, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ns)
+     - Max (ns)
+     - Mean (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - slow
+     - 5,952
+     - 2.526
+     - 4.444
+     - 3.635
+     - 1.918
+   * - ``clk_core``
+     - fast
+     - 5,952
+     - 1.108
+     - 2.078
+     - 1.634
+     - 0.970
+   * - ``clk_sample``
+     - slow
+     - 490
+     - 1.782
+     - 2.500
+     - 2.068
+     - 0.718
+   * - ``clk_sample``
+     - fast
+     - 490
+     - 0.830
+     - 1.308
+     - 0.998
+     - 0.478
+   * - ``clk_reg``
+     - slow
+     - 80
+     - 0.849
+     - 0.912
+     - 0.898
+     - 0.063
+   * - ``clk_reg``
+     - fast
+     - 80
+     - 0.367
+     - 0.388
+     - 0.378
+     - 0.022
+
+These figures are from the clock report of route-4 on its final database, with extracted parasitics. With the SRAM clock pins counted, the ``clk_core`` skew at the slow corner is 1.920 ns. This skew is the cause of the setup and hold misses under Open items.
+
+Crossings
+---------
+
+All crossings are inside the block. At the pins each signal belongs to one clock (STS estimator interface, Ports), so the chip makes no crossing into the block except through the resets. Inside, each level that crosses enters a two-stage synchronizer, and each payload is held stable across its handshake and taken on the synchronized level (STS estimator specification, Crossings and resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Bound, functional mode
+     - Bound, shift mode
+   * - ``clk_sample``
+     - ``clk_core``
+     - ``segment_ready``, the segment payload, bank write port to read port
+     - one ``clk_core`` period
+     - 40 ns
+   * - ``clk_core``
+     - ``clk_sample``
+     - ``capture_arm``
+     - 8.0128 ns
+     - 40 ns
+   * - ``clk_reg``
+     - ``clk_core``
+     - ``core_req``, address, write flag and write data
+     - one ``clk_core`` period
+     - 40 ns
+   * - ``clk_core``
+     - ``clk_reg``
+     - ``core_ack``, read data
+     - one ``clk_core`` period
+     - 40 ns
+
+Each bound is a maximum delay that ignores clock latency, with the hold check removed. No crossing has a full false path or a clock group. A chip that times the block flat must carry these bounds over from the block's constraints, because asynchronous clock groups would remove them.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted asynchronously and released through a two-stage synchronizer in its domain. The chip may therefore assert and release it at any time. Each reset may be used alone, and the outcome of a reset of one domain in every phase of every handshake is given in the STS estimator specification, section Reset of one domain. While a domain is in reset its ports accept no transfer (``code_ready``, ``res_valid`` and ``reg_ack`` are 0, and samples are dropped).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Domain
+     - Minimum low time
+     - Bound from the pin
+   * - ``rst_core_n``
+     - north
+     - ``clk_core``
+     - 100 ns
+     - one ``clk_core`` period
+   * - ``rst_sample_n``
+     - west
+     - ``clk_sample``
+     - 40 ns
+     - 8.0128 ns
+   * - ``rst_reg_n``
+     - north
+     - ``clk_reg``
+     - 100 ns
+     - 25 ns
+
+A minimum length covers two cycles of the slowest partner clock after that partner's synchronizer, and the clocks must therefore run while a reset is low. The bound from the pin is a maximum delay with an input delay of 0 and no hold check.
+
+With ``scan_mode`` at 1 the synchronizers are bypassed and each reset pin reaches its flip-flops directly. The shift mode then times each reset pin against its own clock with the 10 ns port budget and bounds it at 40 ns. With ``scan_mode`` at 1 and ``scan_en`` at 0 the block runs normally, and a pulse on ``rst_core_n`` or ``rst_sample_n`` shorter than one period of its clock still resets every flip-flop of its domain. ``rst_reg_n`` keeps its minimum length in this mode, because the register handshake needs both partners reset.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, counted from the mean clock arrival at the block's registers (STS estimator specification, Timing budgets). The minimum delay is 0 on all ports. All inputs are driven by ``sg13g2_buf_4`` in the block's timing, clocks and resets included. Every port is registered next to its pin, and no path runs from an input pin to an output pin without a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Load
+   * - ``smp_data``, ``smp_valid``, ``smp_first``, ``smp_last``
+     - ``clk_sample``
+     - 3.2 ns
+     -
+     -
+   * - ``code_data``, ``code_valid`` in, ``code_ready`` out
+     - ``clk_core``
+     - 4.0 ns
+     - 4.0 ns
+     - 20 fF
+   * - ``res_ready`` in, ``res_data``, ``res_valid``, ``res_last`` out
+     - ``clk_core``
+     - 3.2 ns
+     - 3.2 ns
+     - 10 fF
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``clk_reg``
+     - 11.0 ns
+     - 11.0 ns
+     - 20 fF
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``, ``scan_en``, ``scan_mode``
+     - ``clk_core``
+     - 2.0 ns
+     - 2.0 ns
+     - 10 fF
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_sample``
+     - 2.0 ns
+     - 2.0 ns
+     - 10 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_reg``
+     - 2.0 ns
+     - 2.0 ns
+     - 10 fF
+
+The budgets of the four interfaces are those of the partition hand-off sheet, section Targets, and do not change with the late change. The scan budgets of the functional mode are the block's own, because the chains are idle in that mode and ``scan_en`` and ``scan_mode`` are held at 0. In the shift mode each port has 10 ns on input and output against the clock of its domain, and ``scan_en`` and ``scan_mode`` have 10 ns against all three clocks.
+
+The chip times its side of each port path against the block's mean register arrival. The figures used by the sign-off command for route-4 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - 3.521
+     - 2.260
+     - 1.571
+   * - ``clk_sample``
+     - 2.031
+     - 1.331
+     - 0.942
+   * - ``clk_reg``
+     - 0.867
+     - 0.556
+     - 0.375
+
+The sign-off command holds the registers on port paths to within 0.5 ns of this mean. In route-4 the ``clk_core`` port registers spread to 0.886 ns at the slow corner (``g_row[1].u_energy.rd_data``), which is listed under Open items.
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block. The supply pins are the TopMetal1 straps, which run the full height of the die. The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4.
+
+===  ======  =========  ======  ==========  ==========  ============  ===========  ===============
+Net  Use     Layer      Straps  Width (um)  Pitch (um)  First x (um)  Last x (um)  y (um)
+===  ======  =========  ======  ==========  ==========  ============  ===========  ===============
+VDD  power   TopMetal1  31      2.20        75.60       69.16         2337.16      0.00 to 1975.00
+VSS  ground  TopMetal1  31      2.20        75.60       31.36         2299.36      0.00 to 1975.00
+===  ======  =========  ======  ==========  ==========  ============  ===========  ===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - Metal1
+     - rails along the standard-cell rows
+     - 0.44 um
+     - 3.78 um (row height)
+   * - Metal5
+     - horizontal straps over the core, alternating ``VDD`` and ``VSS``
+     - 1.0 um
+     - 37.8 um for each net
+   * - Metal5
+     - horizontal straps over the SRAMs, crossing their Metal4 supply pins
+     - 2.0 um
+     - 15.12 um
+   * - TopMetal1
+     - vertical straps, the block's supply pins
+     - 2.2 um
+     - 75.6 um for each net
+   * - TopMetal2
+     - nothing drawn, left to the chip
+     -
+     -
+
+Signals are routed on Metal2 to Metal5 and clock nets on Metal4 and Metal5. Metal1 carries only the rails and cell pins, and TopMetal1 only the supply straps.
+
+The locked limit on static IR drop is 3% on each rail, with the block fed at its TopMetal1 pins. Because the drops of the chip's grid and the block's grid add, the chip's drop down to these pins comes on top of the block's. The partition hand-off sheet gives the block the whole 3% and names no chip-wide figure to share. In route-4 the block takes 2.19 mV (0.18%) on ``VDD`` and 2.74 mV (0.23%) on ``VSS`` at 83.3 mW, the power of the testbench workload at 120 MHz, with the supply at 1.20 V. On the figure of route-4, a chip that holds each cell to 3% in all can take up to 2.77% on its own grid down to the block's pins.
+
+Keep-outs
+---------
+
+Over the block, TopMetal2 is free for the chip's grid and routing. Metal1 to Metal5 and TopMetal1 belong to the block, and the chip routes nothing over it on those layers. The chip connects its grid to the TopMetal1 straps from TopMetal2.
+
+Macros reach the core edge on all four sides. The banks and the CIR SRAM of row 1 are flush with the south edge of the core, the result, code and row 0 CIR SRAMs with its north edge, the result SRAM with its west edge, and both CIR SRAMs with its east edge. These SRAMs therefore lie 17.76 to 18.90 um inside the die.
+
+Inside the block, standard cells are kept 40 um from each SRAM by removing the rows within the halo, and the bank-side logic of each bank is fenced into its half of the bank channel. These keep-outs matter only for ECO work on the block's database.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, on one of eight chains. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain and shift clock
+     - Flip-flops
+     - Input
+     - Output
+   * - 0 to 5
+     - ``clk_core``
+     - 992 each
+     - ``scan_in[0]`` to ``scan_in[5]``
+     - ``scan_out[0]`` to ``scan_out[5]``
+   * - 6
+     - ``clk_sample``
+     - 490
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``clk_reg``
+     - 80
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at 25 MHz (40 ns). ``scan_en`` is also the test enable of the clock gates, which are open while the chains shift. ``scan_mode`` bypasses the reset synchronizers. No chain ends on the first stage of a synchronizer. A chip that joins chains of different domains must add a lockup element between them. In functional operation both controls must be held at 0.
+
+Capture at the shift frequency is not a mode of its own. Its data paths are timed in the functional mode at a shorter period, and with ``scan_mode`` at 1 the reset pins are timed in the shift mode. A shift pattern through all eight chains of the final netlist passes in route-4 (``make scan-shift``).
+
+The SRAMs' BIST ports are tied off inside the block, and no SRAM test port reaches the pins. All SRAMs can be read through the debug registers (STS estimator interface, section Debug reads).
+
+Views
+-----
+
+``make views`` builds the hand-off set of a revision into its ``views`` folder (``VIEW_REV=build/flow`` for the base, ``VIEW_REV=build/eco`` for the late change), and ``make check-views`` reads each view back. Each Liberty corner is written in an OpenROAD process of its own, with only that corner's libraries loaded, since with several corners loaded the fast model took the slow clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Read-back check
+   * - GDS
+     - the final layout merged with the kit's standard-cell and SRAM layouts, as ``make gds`` writes it
+     - same bytes as the flow's GDS, top cell ``sts``, no shape on TopMetal2
+   * - LEF
+     - abstract by ``write_abstract_lef -bloat_occupied_layers``: the outline, the 187 signal and 2 supply pins, and an obstruction over the whole outline on Metal1 to TopMetal1; TopMetal2 is free
+     - pins against the database's ports by name, direction and shape
+   * - Liberty
+     - functional-mode timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, written from the functional SDC without its driving cells
+     - every input setup and hold and output arc against the block timed from its netlist and SPEF at the same corner, within 20 ps
+   * - Verilog
+     - final netlist with the scan chains stitched, fill and decap cells removed
+     - ports and instance count against the database
+   * - SPEF
+     - one file extracted with the kit's only RC rule deck, which serves the three corners
+     - no loaded net without parasitics
+   * - SDC
+     - the functional and shift constraints written flat by ``write_sdc`` at the revision's ``clk_core`` period; port delays refer to register clock pins, since the budgets count from the mean clock arrival
+     - read on the netlist and SPEF with the clocks at their periods and the test controls held
+
+The models have these limits. The clocks must be propagated at the top, since the clock-to-output arcs include the block's clock insertion. ``reg_rdata[29]`` and ``scan_out[7]`` are driven by one register, and each arc ignores the other port's load. The one-period bound on the reset inputs is not in the model, which gives plain recovery arcs. Clock-to-output carries its maximum only. The supplies appear as plain pins, the model's area is the cell area, and the LEF has no antenna data.
+
+The views carry the timing of the database they are built from.
+
+Open items
+----------
+
+The late-change revision has no sign-off run yet, and the sign-off record holds no whole run of the base revision. The misses of route-4 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure (route-4)
+     - Limit
+   * - setup, functional mode, slow corner, 8.3333 ns
+     - -1.434 ns, 10 of 13,754 endpoints
+     - 0
+   * - hold, functional and shift modes
+     - -0.146 ns slow, -0.199 ns typical, -0.222 ns fast, worst from ``smp_last`` into ``u_capture.in_last``
+     - 0
+   * - port-register skew, ``clk_core``
+     - 0.886 ns slow, 0.585 ns typical
+     - 0.5 ns
+   * - clock-pin slew, typical corner
+     - 424 ps on 7 of 6,522 pins
+     - 150 ps
+   * - slew and capacitance, slow corner
+     - 184 pins over the slew limit, 138 over the capacitance limit
+     - Liberty and SDC limits
+   * - buffer at each port
+     - 81 ports meet logic with no buffer between
+     - 0 ports
+   * - bank read paths at 8.0128 ns
+     - 0.346 ns of slack
+     - 0.35 ns reserve
+   * - hold at the SRAM inputs
+     - -0.037 ns slow, -0.136 ns fast, with 1,310 delay cells
+     - 0
+
+The worst hold path starts at a pin of the sample stream. The block must meet it with the chip's minimum delay of 0, and the fix lies in the block.
+
+Pin positions
+-------------
+
+The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4 and is given unchanged. It lists the pins of each edge in order of position, north from west to east, west and east from south to north. The script reads the database named by ``ODB`` (default ``$FLOW_DIR/6_final.odb``) and writes the table to ``$FLOW_DIR/reports/pins.rst``.
+
+=============  =========  =====  ======  =======  =======
+Pin            Direction  Edge   Layer   x (um)   y (um)
+=============  =========  =====  ======  =======  =======
+scan_en        input      north  Metal4  991.68   1974.60
+scan_mode      input      north  Metal4  995.52   1974.60
+scan_in[0]     input      north  Metal4  999.36   1974.60
+scan_in[1]     input      north  Metal4  1003.20  1974.60
+scan_in[2]     input      north  Metal4  1007.04  1974.60
+scan_in[3]     input      north  Metal4  1010.88  1974.60
+scan_in[4]     input      north  Metal4  1014.72  1974.60
+scan_in[5]     input      north  Metal4  1018.56  1974.60
+scan_in[6]     input      north  Metal4  1022.40  1974.60
+scan_in[7]     input      north  Metal4  1026.24  1974.60
+scan_out[0]    output     north  Metal4  1030.08  1974.60
+scan_out[1]    output     north  Metal4  1033.92  1974.60
+scan_out[2]    output     north  Metal4  1037.76  1974.60
+scan_out[3]    output     north  Metal4  1041.60  1974.60
+scan_out[4]    output     north  Metal4  1045.44  1974.60
+scan_out[5]    output     north  Metal4  1049.28  1974.60
+scan_out[6]    output     north  Metal4  1053.12  1974.60
+scan_out[7]    output     north  Metal4  1056.96  1974.60
+rst_reg_n      input      north  Metal4  1060.80  1974.60
+clk_reg        input      north  Metal4  1064.64  1974.60
+reg_req        input      north  Metal4  1068.48  1974.60
+reg_we         input      north  Metal4  1072.32  1974.60
+reg_addr[0]    input      north  Metal4  1076.16  1974.60
+reg_addr[1]    input      north  Metal4  1080.00  1974.60
+reg_addr[2]    input      north  Metal4  1083.84  1974.60
+reg_addr[3]    input      north  Metal4  1087.68  1974.60
+reg_addr[4]    input      north  Metal4  1091.52  1974.60
+reg_addr[5]    input      north  Metal4  1095.36  1974.60
+reg_addr[6]    input      north  Metal4  1099.20  1974.60
+reg_addr[7]    input      north  Metal4  1103.04  1974.60
+reg_wdata[0]   input      north  Metal4  1106.88  1974.60
+reg_wdata[1]   input      north  Metal4  1110.72  1974.60
+reg_wdata[2]   input      north  Metal4  1114.56  1974.60
+reg_wdata[3]   input      north  Metal4  1118.40  1974.60
+reg_wdata[4]   input      north  Metal4  1122.24  1974.60
+reg_wdata[5]   input      north  Metal4  1126.08  1974.60
+reg_wdata[6]   input      north  Metal4  1129.92  1974.60
+reg_wdata[7]   input      north  Metal4  1133.76  1974.60
+reg_wdata[8]   input      north  Metal4  1137.60  1974.60
+reg_wdata[9]   input      north  Metal4  1141.44  1974.60
+reg_wdata[10]  input      north  Metal4  1145.28  1974.60
+reg_wdata[11]  input      north  Metal4  1149.12  1974.60
+reg_wdata[12]  input      north  Metal4  1152.96  1974.60
+reg_wdata[13]  input      north  Metal4  1156.80  1974.60
+reg_wdata[14]  input      north  Metal4  1160.64  1974.60
+reg_wdata[15]  input      north  Metal4  1164.48  1974.60
+reg_wdata[16]  input      north  Metal4  1168.32  1974.60
+reg_wdata[17]  input      north  Metal4  1172.16  1974.60
+reg_wdata[18]  input      north  Metal4  1176.00  1974.60
+reg_wdata[19]  input      north  Metal4  1179.84  1974.60
+reg_wdata[20]  input      north  Metal4  1183.68  1974.60
+reg_wdata[21]  input      north  Metal4  1187.52  1974.60
+reg_wdata[22]  input      north  Metal4  1191.36  1974.60
+reg_wdata[23]  input      north  Metal4  1195.20  1974.60
+reg_wdata[24]  input      north  Metal4  1199.04  1974.60
+reg_wdata[25]  input      north  Metal4  1202.88  1974.60
+reg_wdata[26]  input      north  Metal4  1206.72  1974.60
+reg_wdata[27]  input      north  Metal4  1210.56  1974.60
+reg_wdata[28]  input      north  Metal4  1214.40  1974.60
+reg_wdata[29]  input      north  Metal4  1218.24  1974.60
+reg_wdata[30]  input      north  Metal4  1222.08  1974.60
+reg_wdata[31]  input      north  Metal4  1225.92  1974.60
+reg_ack        output     north  Metal4  1229.76  1974.60
+reg_rdata[0]   output     north  Metal4  1233.60  1974.60
+reg_rdata[1]   output     north  Metal4  1237.44  1974.60
+reg_rdata[2]   output     north  Metal4  1241.28  1974.60
+reg_rdata[3]   output     north  Metal4  1245.12  1974.60
+reg_rdata[4]   output     north  Metal4  1248.96  1974.60
+reg_rdata[5]   output     north  Metal4  1252.80  1974.60
+reg_rdata[6]   output     north  Metal4  1256.64  1974.60
+reg_rdata[7]   output     north  Metal4  1260.48  1974.60
+reg_rdata[8]   output     north  Metal4  1264.32  1974.60
+reg_rdata[9]   output     north  Metal4  1268.16  1974.60
+reg_rdata[10]  output     north  Metal4  1272.00  1974.60
+reg_rdata[11]  output     north  Metal4  1275.84  1974.60
+reg_rdata[12]  output     north  Metal4  1279.68  1974.60
+reg_rdata[13]  output     north  Metal4  1283.52  1974.60
+reg_rdata[14]  output     north  Metal4  1287.36  1974.60
+reg_rdata[15]  output     north  Metal4  1291.20  1974.60
+reg_rdata[16]  output     north  Metal4  1295.04  1974.60
+reg_rdata[17]  output     north  Metal4  1298.88  1974.60
+reg_rdata[18]  output     north  Metal4  1302.72  1974.60
+reg_rdata[19]  output     north  Metal4  1306.56  1974.60
+reg_rdata[20]  output     north  Metal4  1310.40  1974.60
+reg_rdata[21]  output     north  Metal4  1314.24  1974.60
+reg_rdata[22]  output     north  Metal4  1318.08  1974.60
+reg_rdata[23]  output     north  Metal4  1321.92  1974.60
+reg_rdata[24]  output     north  Metal4  1325.76  1974.60
+reg_rdata[25]  output     north  Metal4  1329.60  1974.60
+reg_rdata[26]  output     north  Metal4  1333.44  1974.60
+reg_rdata[27]  output     north  Metal4  1337.28  1974.60
+reg_rdata[28]  output     north  Metal4  1341.12  1974.60
+reg_rdata[29]  output     north  Metal4  1344.96  1974.60
+reg_rdata[30]  output     north  Metal4  1348.80  1974.60
+reg_rdata[31]  output     north  Metal4  1352.64  1974.60
+rst_core_n     input      north  Metal4  1356.48  1974.60
+clk_core       input      north  Metal4  1360.32  1974.60
+code_valid     input      north  Metal4  1364.16  1974.60
+code_ready     output     north  Metal4  1368.00  1974.60
+code_data[0]   input      north  Metal4  1371.84  1974.60
+code_data[1]   input      north  Metal4  1375.68  1974.60
+code_data[2]   input      north  Metal4  1379.52  1974.60
+code_data[3]   input      north  Metal4  1383.36  1974.60
+code_data[4]   input      north  Metal4  1387.20  1974.60
+code_data[5]   input      north  Metal4  1391.04  1974.60
+code_data[6]   input      north  Metal4  1394.88  1974.60
+code_data[7]   input      north  Metal4  1398.72  1974.60
+code_data[8]   input      north  Metal4  1402.56  1974.60
+code_data[9]   input      north  Metal4  1406.40  1974.60
+code_data[10]  input      north  Metal4  1410.24  1974.60
+code_data[11]  input      north  Metal4  1414.08  1974.60
+code_data[12]  input      north  Metal4  1417.92  1974.60
+code_data[13]  input      north  Metal4  1421.76  1974.60
+code_data[14]  input      north  Metal4  1425.60  1974.60
+code_data[15]  input      north  Metal4  1429.44  1974.60
+smp_data[0]    input      west   Metal3  0.40     520.38
+smp_data[1]    input      west   Metal3  0.40     525.42
+smp_data[2]    input      west   Metal3  0.40     530.46
+smp_data[3]    input      west   Metal3  0.40     535.50
+smp_data[4]    input      west   Metal3  0.40     540.54
+smp_data[5]    input      west   Metal3  0.40     545.58
+smp_data[6]    input      west   Metal3  0.40     550.62
+smp_data[7]    input      west   Metal3  0.40     555.66
+smp_data[8]    input      west   Metal3  0.40     560.70
+smp_data[9]    input      west   Metal3  0.40     565.74
+smp_data[10]   input      west   Metal3  0.40     570.78
+smp_data[11]   input      west   Metal3  0.40     575.82
+smp_data[12]   input      west   Metal3  0.40     580.86
+smp_data[13]   input      west   Metal3  0.40     585.90
+smp_data[14]   input      west   Metal3  0.40     590.94
+smp_data[15]   input      west   Metal3  0.40     595.98
+smp_valid      input      west   Metal3  0.40     601.02
+smp_first      input      west   Metal3  0.40     606.06
+clk_sample     input      west   Metal3  0.40     611.10
+rst_sample_n   input      west   Metal3  0.40     616.14
+smp_last       input      west   Metal3  0.40     621.18
+smp_data[16]   input      west   Metal3  0.40     626.22
+smp_data[17]   input      west   Metal3  0.40     631.26
+smp_data[18]   input      west   Metal3  0.40     636.30
+smp_data[19]   input      west   Metal3  0.40     641.34
+smp_data[20]   input      west   Metal3  0.40     646.38
+smp_data[21]   input      west   Metal3  0.40     651.42
+smp_data[22]   input      west   Metal3  0.40     656.46
+smp_data[23]   input      west   Metal3  0.40     661.50
+smp_data[24]   input      west   Metal3  0.40     666.54
+smp_data[25]   input      west   Metal3  0.40     671.58
+smp_data[26]   input      west   Metal3  0.40     676.62
+smp_data[27]   input      west   Metal3  0.40     681.66
+smp_data[28]   input      west   Metal3  0.40     686.70
+smp_data[29]   input      west   Metal3  0.40     691.74
+smp_data[30]   input      west   Metal3  0.40     696.78
+smp_data[31]   input      west   Metal3  0.40     701.82
+res_data[0]    output     east   Metal3  2369.60  1433.46
+res_data[1]    output     east   Metal3  2369.60  1438.50
+res_data[2]    output     east   Metal3  2369.60  1443.54
+res_data[3]    output     east   Metal3  2369.60  1448.58
+res_data[4]    output     east   Metal3  2369.60  1453.62
+res_data[5]    output     east   Metal3  2369.60  1458.66
+res_data[6]    output     east   Metal3  2369.60  1463.70
+res_data[7]    output     east   Metal3  2369.60  1468.74
+res_data[8]    output     east   Metal3  2369.60  1473.78
+res_data[9]    output     east   Metal3  2369.60  1478.82
+res_data[10]   output     east   Metal3  2369.60  1483.86
+res_data[11]   output     east   Metal3  2369.60  1488.90
+res_data[12]   output     east   Metal3  2369.60  1493.94
+res_data[13]   output     east   Metal3  2369.60  1498.98
+res_data[14]   output     east   Metal3  2369.60  1504.02
+res_data[15]   output     east   Metal3  2369.60  1509.06
+res_data[16]   output     east   Metal3  2369.60  1514.10
+res_data[17]   output     east   Metal3  2369.60  1519.14
+res_data[18]   output     east   Metal3  2369.60  1524.18
+res_data[19]   output     east   Metal3  2369.60  1529.22
+res_data[20]   output     east   Metal3  2369.60  1534.26
+res_data[21]   output     east   Metal3  2369.60  1539.30
+res_data[22]   output     east   Metal3  2369.60  1544.34
+res_data[23]   output     east   Metal3  2369.60  1549.38
+res_data[24]   output     east   Metal3  2369.60  1554.42
+res_data[25]   output     east   Metal3  2369.60  1559.46
+res_data[26]   output     east   Metal3  2369.60  1564.50
+res_data[27]   output     east   Metal3  2369.60  1569.54
+res_data[28]   output     east   Metal3  2369.60  1574.58
+res_data[29]   output     east   Metal3  2369.60  1579.62
+res_data[30]   output     east   Metal3  2369.60  1584.66
+res_data[31]   output     east   Metal3  2369.60  1589.70
+res_valid      output     east   Metal3  2369.60  1594.74
+res_last       output     east   Metal3  2369.60  1599.78
+res_ready      input      east   Metal3  2369.60  1604.82
+=============  =========  =====  ======  =======  =======

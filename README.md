@@ -2,83 +2,98 @@
 
 `sts` estimates the residual carrier offset of one STS segment by maximum likelihood and re-estimates its 32-tap channel impulse response, for secure 802.15.4z ranging in a UWB anchor. A segment of 16,384 samples is captured into eight two-port banks on the 124.8 MHz sample clock. Two hypothesis rows then derotate and correlate it with the STS code over a 16-point grid, up to six refine steps and a final pass, and the offset, metrics and both CIRs leave on a 70-word result frame. The block is flat on IHP SG13G2, with 12 SRAMs, a 120 MHz core clock and a later timing ECO to 124.8 MHz.
 
-![routed layout, run route-4](runs/route_4.png)
+![routed layout, run route-6](runs/route_6.png)
 
-The design is **not signed off**. It is routed to GDS, and `signoff run` has judged the routed design in both modes (runs route-1 and route-4). The misses of route-4 (setup, hold, clock slew and port-register skew, slew and capacitance, port buffers) stand in `signoff/pending` with their figures, and `runs/route_1.rst` and `runs/route_2_3.rst` give their causes. Setup and hold at the sign-off corners fail by the skew of the clock tree, which is the next work.
+The design is **not signed off**. Run route-6 is `make -k signoff RECORD=--record` on a clean checkout of commit 2d4b5be. Its base revision at 120 MHz passes every sign-off check but `electrical`, where 3 SRAM input pins miss the slew limit and 18 pins the capacitance limit at the slow corner, by up to 0.18 ns and 55 fF. Setup and hold pass in both modes at every corner, the clock checks pass, and DRC and LVS are clean. Two of the project's own targets are missed as well, the clock skew of 0.35 ns and the local density of 70%. The late change to 124.8 MHz runs from that database (see below). Every miss stands in `signoff/pending` with its figure, and `runs/route_6.rst` gives the causes.
 
 ## Targets and results
 
-Run route-1 used the flow of commit 949e568 with decap by insert_decap (committed in f3234d2), and run route-4 the flow of commit d6ca00e. Both built the RTL of commit 7e14dd9. `runs/runs.rst` lists every run with its commit.
+Figures are from route-6 (commit 2d4b5be, RTL of commit 7e14dd9) unless a row names another run. `runs/runs.rst` lists every run with its commit.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, last sample to accepted `res_last` | at most 33,000 core cycles | 31,614 | bench `test=workload`, sign-off of route-4 |
-| Refine turnaround | at most 100 cycles | 50 | bench `test=workload`, sign-off of route-4 |
-| Routed setup, slow corner, func | no negative slack at 8.3333 ns | WNS -1.43 ns (10 endpoints) | sign-off of route-4 |
-| Routed hold, func, slow / typical / fast | no negative slack | -0.146 / -0.199 / -0.222 ns | sign-off of route-4 |
-| Bank read paths (256), routed slack at 8.3333 / 8.0128 ns | 0.35 ns reserve, wire and skew within 0.44 ns | 0.658 / 0.346 ns, wire and skew 0.051 ns | route-4, `runs/route_4_final_*.txt` |
-| Macro paths at 120 MHz below 0.35 ns | none | 0 of 1,130 (8 at 8.0128 ns) | route-4 |
-| SRAM input hold, slow / fast | no negative slack | -0.037 / -0.136 ns, 1,310 delay cells | route-4 |
-| clk_core register skew, slow | no target; sets setup and hold | 1.918 ns | route-4, `runs/route_4_clocks.txt` |
-| Standard cells | about 31,000 (estimate), ceiling 62,000 | 58,466 after synthesis, buffers and ties aside | route-4 |
-| Utilization | 56% | 55.6% routed (cells 1.129 mm2, macros 1.383 mm2, core 4.519 mm2) | route-4 |
-| Die aspect | 1.199 to 1.201 | 1.2000 (2,370 x 1,975 um) | route-4 |
-| ECO at 124.8 MHz, at most 1,500 cells | signed off | not started | open |
+| Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | OPEN: electrical only | `runs/route_6_signoff.txt` |
+| Routed setup and hold, every corner, both modes | no negative slack | met; setup WNS +0.107 ns at 8.3333 ns (slow), hold WNS +0.027 ns | sign-off |
+| Slew and capacitance | Liberty and SDC limits | 3 slew and 18 capacitance pins over at slow (route-5: 75 and 86) | sign-off |
+| Ports without a buffer | none | 0 | sign-off |
+| Clock pin slew, typical | at most 150 ps | 83 ps | sign-off, `runs/route_6_clocks.txt` |
+| Port-register skew | at most 0.5 ns | 0.078 ns (clk_core, slow) | sign-off |
+| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.435 / 0.402 ns (route-4: 1.918 / 0.718 ns) | clock report |
+| Insertion delay, clk_core, slow | about 2.5 ns or less | 2.52 to 2.95 ns, mean 2.61 ns | clock report |
+| Bank read paths (256) at 8.0128 ns | at least 0.35 ns | 0.364 ns (0.685 ns at 8.3333 ns), wire and skew 0.046 ns | `runs/route_6_final_8.0128.txt` |
+| Macro paths at 8.3333 ns | none under 0.35 ns | 0 of 1,130, worst 0.377 ns | `runs/route_6_final_8.3333.txt` |
+| SRAM input hold, slow / fast | no negative slack | +0.119 / +0.037 ns with 967 delay cells | routed report |
+| Local placement density, 50 um bins | at most 70% | 88 of 1,243 bins over, worst 96.6% | floorplan check on the final database |
+| Throughput, last sample to accepted `res_last` | at most 33,000 core cycles | 31,614 | bench `test=workload` |
+| Refine turnaround | at most 100 cycles | 50 | bench `test=workload` |
+| Standard cells | about 31,000 (estimate), ceiling 62,000 | 58,466 after synthesis, buffers and ties aside | synthesis |
+| Utilization | 56% | 55.4% (cells 1.120 mm2, macros 1.383 mm2, core 4.519 mm2) | floorplan check |
+| Outline | 2,370 x 1,975 um (locked goal) | 2,370 x 1,975 um | sign-off goals |
+| Power, workload at 120 MHz | reported | 79.3 mW (route-4: 83.3 mW) | sign-off |
+| Static IR drop | at most 3% | 0.21% (VDD), 0.17% (VSS) | sign-off |
+| Late change at 124.8 MHz | SIGNOFF PASS, at most 1,500 cells added or moved | FAIL: electrical (6 pins), power, IR, record; slack, frozen, DRC, LVS pass; 49 cells added or moved | `runs/eco_round_1.rst` |
 
-Sign-off of route-4 (`runs/route_4_signoff.txt`) passed 24 checks, among them:
+## Clock tree and closure
 
-| Check | route-4 |
+Route-4's 1.9 ns of `clk_core` skew came from clock gates that each drove up to 1,766 registers spread over the die. The tree stage (`flow/scripts/cts.tcl`) now splits such gates into copies placed among their registers, feeds the sinks inside the bank channels from a buffer at each channel's mouth (no vertical clock layer crosses an SRAM), takes the SRAM clock pins off the tree and rejoins them beside the pin, splits nets over the fanout limit, and balances subtrees on parasitics from a global route. A stage on the routed database (`flow/scripts/repair_routed.tcl`) repairs slew, capacitance, setup at 8.0128 ns and hold at both corners against parasitics extracted in a process of its own, and reroutes what changed. The steps and their effect are in `runs/route_5.rst` and `runs/route_6.rst`.
+
+| Figure, slow corner | route-4 | route-5 | route-6 |
+|---|---|---|---|
+| Setup WNS at 8.3333 ns, sign-off | -1.434 ns | -0.301 ns | met |
+| Hold WNS, sign-off | -0.222 ns (fast) | met | met |
+| clk_core skew, clock report | 1.918 ns | 1.103 ns | 0.435 ns |
+| Slew / capacitance pins over | 184 / 138 | 75 / 86 | 3 / 18 |
+| Bank read slack at 8.0128 ns | 0.346 ns | 0.343 ns | 0.364 ns |
+
+## Late change to 124.8 MHz
+
+The late change runs `clk_core` at 8.0128 ns with the clock uncertainty kept at the locked 0.25 ns. It is a round of timing repair by sizing and buffering on a copy of the routed base database (`eco/round_1.tcl`), with no flop, clock-tree cell, pin or macro changed. `signoff/sts_eco.toml` judges it with the same locked limits and a `[frozen]` table on the base, and `eco/count_changes.py` counts the cells added and moved against the base and checks what must not change. Round 1 on route-6's base, timed with the base sign-off's parasitics, added 36 cells and resized 27 (49 added or moved against 1,500). At 8.0128 ns it passed slack (setup WNS +0.055 ns, from -0.213 ns on 6 endpoints), clocks, frozen, goals, DRC and LVS, and failed electrical (6 capacitance pins, worst 320 fF against 300 fF), power and IR (the workload bench is not yet given the 8.0128 ns period) and record. The round's script was changed after commit 2d4b5be, so it was not part of route-6's `make signoff`, whose own round (on the flow's extraction) left sign-off's figures unchanged and whose GDS step failed for want of the stream-out's folders, since fixed. Figures: `runs/eco_round_1.rst`.
+
+## Mutants
+
+The mutant draw catches 26 of 30 (bar 85%) and 20 of 20 in the control draw. A test was added for the window where survivor 7 differs; none of the four can be shown at the ports:
+
+| Mutant | Why no test can show it |
 |---|---|
-| DRC (KLayout, main rules), LVS | pass (route-1 failed NW.b1, NBL.c, NBL.d where banks abutted) |
-| Static IR drop, 3% per rail | passes, fed at the TopMetal1 pins |
-| Power, workload at 120 MHz | 83.3 mW |
-| Coverage, 90% of lines and branches | passes |
-| Mutants, 26 of 30 and 14 of 20 in control | pass (26 of 30, 20 of 20 in route-1's run) |
-| Gate-level bench, synthesized and final netlists | every run passes from four start states |
-| Crossings, equiv, rtl, structure, routing, antenna, grid | pass |
-
-The cell count is above the estimate of the partition hand-off sheet. Each hypothesis row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits that the specification calls for. `ROWS = 2` is the size nearest the estimate (79,382 cells at `ROWS = 3`, see `runs/runs.rst`).
+| 7, `u_regif.u_sync_ack.stage1` never reset | a register reset that meets the end of a debug read delays the next access by one `clk_reg` cycle, with the same values; the interface gives access time only as about 12 cycles. The added test checks the first access after such resets |
+| 9, `g_bank[0].u_bank.read` never reset | the extra read after a reset changes only the bank's read register, which is read again before any later use |
+| 14, row 1 clock gate held open | the gate only saves power: the registers behind it reach the same values |
+| 15, result SRAM read during writes | no output uses the SRAM output between a write and the next read |
 
 ## RTL freeze
 
-The RTL is frozen at commit 7e14dd9, the last commit that changed `rtl/`. Its changes and their reasons are in `runs/runs.rst`. From freeze on, coverage and mutants run in CI.
-
-| Figure | Value | Run |
-|---|---|---|
-| Standard-cell area after synthesis, buffers and ties aside | 0.817 mm2 (58,466 cells) | route-4 |
-| Standard-cell area routed, fill and decap aside | 1.155 mm2 (route-1), 1.129 mm2 (route-4) | route-1, route-4 |
-| Macro area, 12 SRAMs | 1.383 mm2 | route-4 |
-| Core at 56% utilization | 4.532 mm2 (route-1), 4.486 mm2 (route-4) | from route-1, route-4 |
-| Die at 56% utilization, width 1.2 times height | 2,370.6 x 1,975.5 um (route-1), 2,358.6 x 1,965.5 um (route-4) | from route-1, route-4 |
-| Die of the floorplan | 2,370 x 1,975 um (core 2,335 x 1,940 um): 56.2% in route-1, 55.6% in route-4 | route-1, route-4 |
-
-The floorplan keeps the 2,370 x 1,975 um die, which lies between the two measured outlines and within 0.5% of 56% in both runs. The outline is not yet among the locked limits.
+The RTL is frozen at commit 7e14dd9. Commit 88fc1b3 moved the refine turnaround assertion into a simulation-only block that acts once reset has been applied, and the synthesized netlist is unchanged (2,908,041 um2 with ABC buffers). Coverage and mutants run in CI.
 
 ## Own checks
 
 These cover what the sign-off command does not. Each was seen to fail on a bad input.
 
-| Check | Command | What it holds | Result |
+| Check | Command | What it holds | route-6 |
 |---|---|---|---|
-| Floorplan and scan | `make check-floorplan`, `make check-final` | outline, utilization at most 57%, macro spacing and keep-outs, orientation, pin sides, chains, layers, supplies | route-4: passes (route-1 failed the macro spacing) |
-| Scan shift | `make scan-shift` | a pattern through all eight chains of the final netlist, lengths traced from the netlist | route-1 and route-4: passes |
+| Floorplan and scan | `make check-floorplan`, `make check-final` | outline, utilization, macro spacing and keep-outs, orientation, pin sides, chains, layers, supplies, and on the final database the local density | all pass but density |
+| Scan shift | `make scan-shift` | a pattern through all eight chains of the final netlist | passes |
 | Four-state reset | `make xcheck` | no control output unknown after any of five resets, RTL and synthesized netlist, Icarus | passes |
-| Clock report | `make final-reports` | skew and insertion by domain, SRAM clock pins included, bank `B_CLK` against its capture registers | `runs/route_1_clocks.txt`, `runs/route_4_clocks.txt` |
-| Routed timing report | `make final-reports` | the 256 bank read paths at both periods, macro-path histogram against 0.35 ns, SRAM input hold with its delay cells | `runs/route_1_final_*.txt`, `runs/route_4_final_*.txt` |
+| Clock report | `make final-reports` | skew and insertion by domain, SRAM clock pins, bank `B_CLK` against its capture registers | `runs/route_6_clocks.txt` |
+| Routed timing report | `make final-reports` | the 256 bank read paths at both periods, the macro-path histogram against 0.35 ns, SRAM input hold; timed with the test controls free, as the flow times them | `runs/route_6_final_*.txt` |
+| Late-change count | `make eco-count` | cells added, removed, moved and resized; flops, macros, pins, outline and clock tree unchanged | `runs/eco_round_1.rst` |
+| Views | `make views check-views` | each hand-off view read back, Liberty arcs within 20 ps of the block's timing | see `doc/integration.rst` |
+
+The kit's stricter antenna deck (`signoff help closing`) was run on the GDS of route-4 and route-6; the result and the decision on antenna cells at the SRAM inputs are in `runs/route_6.rst`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface specification and the design review table |
+| `doc/` | the specification, the interface specification, the design review table and the integration manual |
 | `rtl/` | SystemVerilog, one module per file; `rtl/sts_sincos.sv` is generated by `model/gen_sincos.py` |
 | `model/` | the bit-exact reference model, its tests, and the generator of the bench vectors |
 | `tests/cases/` | bench vectors, generated by `model/gen_cases.py` |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | synthesis settings, the project's stages from floorplan to GDS, and the floorplan, scan shift and reset checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | the table of runs, their records, report excerpts and the layout picture |
+| `flow/` | synthesis settings, the stages from floorplan to GDS, the views, and the project's checks |
+| `eco/` | the late change: its round, the count of changed cells and their make targets |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
+| `runs/` | the table of runs, their records, report excerpts, the sign-off record and the layout pictures |
 
 ## Tools
 
@@ -88,10 +103,12 @@ The project needs the `signoff` command, which is its sign-off, together with Op
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, bench, coverage and mutants, the flow through scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan check and the four-state reset check |
+| `make test` | what CI runs: model tests, bench, coverage and mutants, the flow through scan stitching with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan check, the four-state reset check and `signoff validate` of the late change's configuration |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis to detailed placement, with timing reports at both core periods and a picture |
-| `make gds` | the flow to the routed, filled database and its GDS |
-| `make -k signoff` | the flow to GDS, `signoff run`, and the project's own checks and reports on the final database; hours, outside CI |
+| `make gds` | the flow to the routed, repaired and filled database and its GDS |
+| `make eco-gds` | the late change's round on the routed base and its GDS |
+| `make views` | the hand-off views of a revision (`VIEW_REV=build/eco` for the late change) |
+| `make -k signoff` | both revisions to GDS, `signoff run` on each, the project's own checks, reports and views; add `RECORD=--record` to renew `runs/signoff.csv`; hours, outside CI |
 
 The build folder is `build/`. Each flow stage writes its own database there and is rerun only when the content of its inputs changes.
