@@ -130,12 +130,11 @@ set tap_master [[ord::get_db] findMaster $channel_tap_buffer]
 set taps {}
 foreach clock {clk_core clk_sample} {
   set root [[$block findBTerm $clock] getNet]
-  foreach channel $channels {
-    lassign $channel y west east members
+  for {set index 0} {$index < [llength $channels]} {incr index} {
+    lassign [lindex $channels $index] y west east members
     set moved {}
     foreach iterm [$root getITerms] {
-      set group [[$iterm getInst] getGroup]
-      if {[$iterm isInputSignal] && $group ne "NULL" && [$group getName] in $members} {
+      if {[$iterm isInputSignal] && [channel_index $iterm $channels] == $index} {
         lappend moved $iterm
       }
     }
@@ -273,15 +272,6 @@ proc sinks {net} {
   return $count
 }
 
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # leaf nets of the trees below the given nets, each with the buffer that
 # drives it: nets that clock a register
 proc leaves {roots} {
@@ -315,6 +305,15 @@ proc leaves {roots} {
     }
   }
   return $found
+}
+
+# a cell just outside the macro edge that holds the pin, below or above it
+proc place_beside {inst macro pin} {
+  global row_height dbu
+  set box [$macro getBBox]
+  lassign [location $pin] x y
+  set y [expr {$y <= ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - round(2 * $row_height * $dbu) : [$box yMax] + round($row_height * $dbu)}]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
 }
 
 # Bank read clocks (design review R7)
@@ -353,11 +352,7 @@ foreach {macro clock_pin gate_net} $sram_pins {
     $clock_pin connect $best
     # the leaf buffer moves beside the pin, so that B_CLK is its nearest sink
     # and the read path gains the wire to the capture registers
-    set leaf_buffer [[driver $best] getInst]
-    set box [$macro getBBox]
-    lassign [location $clock_pin] x y
-    set y [expr {$y <= ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - round(2 * $row_height * $dbu) : [$box yMax] + round($row_height * $dbu)}]
-    $leaf_buffer setLocation [expr {$x - [[$leaf_buffer getMaster] getWidth] / 2}] $y
+    place_beside [[driver $best] getInst] $macro $clock_pin
     lappend joined "[$macro getName]:[dict get $counts [$best getName]]/[dict size $counts]"
     continue
   }
@@ -407,10 +402,7 @@ foreach {macro clock_pin gate_net} $sram_pins {
   [$buffer findITerm A] connect $chosen
   [$buffer findITerm X] connect $net
   $clock_pin connect $net
-  set box [$macro getBBox]
-  lassign $here x y
-  set y [expr {$y <= ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - round(2 * $row_height * $dbu) : [$box yMax] + round($row_height * $dbu)}]
-  $buffer setLocation [expr {$x - [$leaf_master getWidth] / 2}] $y
+  place_beside $buffer $macro $clock_pin
   $buffer setPlacementStatus PLACED
   lappend sram_buffers "[$macro getName]/$pin_name"
 }

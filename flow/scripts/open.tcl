@@ -1,16 +1,35 @@
 set flow_root [file normalize [file dirname [info script]]/../..]
 source $flow_root/flow/settings.tcl
 
-proc read_views {} {
-  global platform_dir sram_dir sram_masters
+# Liberty names by corner, cells first and SRAMs second. The kit's fast
+# SRAM view is characterized at -55 C, the fast cell view at -40 C.
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
 
-  define_corners slow fast
-  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+proc corner_libraries {corner} {
+  global corner_views platform_dir sram_dir sram_masters
+  lassign [dict get $corner_views $corner] cell_view sram_view
+  set files [list $platform_dir/lib/sg13g2_stdcell_$cell_view.lib]
   foreach master $sram_masters {
-    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+    lappend files $sram_dir/lib/${master}_$sram_view.lib
   }
+  return $files
+}
+
+proc read_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_views {} {
+  read_corners {slow fast}
 }
 
 # Every stage reads the constraints of the functional mode and then frees
@@ -152,4 +171,27 @@ proc bank_channels {} {
     }
   }
   return $channels
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# index in bank_channels of the channel whose fences hold the pin's cell, or -1
+proc channel_index {iterm channels} {
+  set group [[$iterm getInst] getGroup]
+  if {$group eq "NULL"} {
+    return -1
+  }
+  for {set index 0} {$index < [llength $channels]} {incr index} {
+    if {[$group getName] in [lindex $channels $index 3]} {
+      return $index
+    }
+  }
+  return -1
 }

@@ -18,28 +18,19 @@ buffer_ports -inputs -outputs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set channels [bank_channels]
+set offset [expr {round($channel_tap_offset * $dbu)}]
 set bus_buffers 0
 foreach net [$block getNets] {
-  set net_driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net_driver $iterm
-    }
-  }
-  if {$net_driver eq "" || [$net getSigType] ne "SIGNAL"} {
+  set net_driver [driver $net]
+  if {$net_driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   lassign [$net_driver getAvgXY] ok driver_x driver_y
   set groups {}
   foreach iterm [$net getITerms] {
-    set group [[$iterm getInst] getGroup]
-    if {![$iterm isInputSignal] || $group eq "NULL"} {
-      continue
-    }
-    for {set index 0} {$index < [llength $channels]} {incr index} {
-      if {[$group getName] in [lindex $channels $index 3]} {
-        dict lappend groups $index [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
+    set index [channel_index $iterm $channels]
+    if {[$iterm isInputSignal] && $index >= 0} {
+      dict lappend groups $index [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
   if {[dict size $groups] < 2} {
@@ -47,7 +38,6 @@ foreach net [$block getNets] {
   }
   dict for {index pins} $groups {
     lassign [lindex $channels $index] y west east members
-    set offset [expr {round($channel_tap_offset * $dbu)}]
     set x [expr {abs($driver_x - $west) <= abs($driver_x - $east) ? $west - $offset : $east + $offset}]
     insert_buffer -buffer_cell $bus_buffer -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name bank_bus_$bus_buffers -net_name bank_bus_net_$bus_buffers

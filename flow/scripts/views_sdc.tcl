@@ -10,7 +10,7 @@ read_spef $view_dir/sts.spef
 # constraints of the mode
 # The port budgets count from the mean clock arrival at the registers, so the
 # constraints are read on the routed tree with its parasitics, and the flag
-# tells the arrival helper that the tree is built. Each port delay is then
+# tells the arrival procedure that the tree is built. Each port delay is then
 # written against the register clock pin that it was measured at.
 set ::clock_tree_built 1
 set sdc [dict get {func sts.sdc shift sts_shift.sdc} $mode]
