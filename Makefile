@@ -56,7 +56,7 @@ signoff-run: gds
 	$(SIGNOFF) run signoff/sts.toml $(RECORD) --out build/signoff/sts
 
 eco-signoff-run: eco-gds
-	$(SIGNOFF) run signoff/sts_eco.toml --out build/signoff/sts_eco
+	$(SIGNOFF) run signoff/sts_eco.toml $(RECORD) --out build/signoff/sts_eco
 
 # the late change: disturbance count, scan shift and floorplan on its database
 eco-checks: eco-count

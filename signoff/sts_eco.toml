@@ -103,3 +103,7 @@ reason = "register read data, held from the rise of core_ack until core_req is s
 scheme = "qualified"
 from = ["u_capture.seg_seq", "u_capture.seg_fresh"]
 reason = "segment payload, held while segment_ready is high and taken on the synchronized segment_ready"
+
+# power of the workload run with clk_core at the late change's period
+[power]
+workload = "test=workload +period_ns=8.0128"

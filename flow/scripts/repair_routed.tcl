@@ -4,9 +4,12 @@ set start [clock seconds]
 
 open_stage $::env(FLOW_DIR)/5_2_route.odb 1
 set block [ord::get_db_block]
-set_dont_use $dont_use_cells
+# New nets here are timed on wire-load estimates until they are routed, and
+# route-6's routed repair left its slew misses on a buf_1 it had inserted:
+# new buffers are at least buf_4.
+set_dont_use [concat $dont_use_cells {sg13g2_buf_1 sg13g2_buf_2}]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/5_3_extract.spef
+  read_spef -corner $corner $::env(FLOW_DIR)/5_3_extract_$corner.spef
 }
 file mkdir $::env(FLOW_DIR)/reports
 
