@@ -44,11 +44,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-  -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100 \
-  -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+repair_routed_design $slew_margin $cap_margin \
+  [list -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap] \
+  [list -hold_margin $eco_hold_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap]
 
 legalize_changed $before $tree_displacement
 

@@ -23,9 +23,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $routed_hold_margin -repair_tns 100
+repair_routed_design $slew_margin $cap_margin \
+  [list -setup_margin $routed_setup_margin -repair_tns 100] \
+  [list -hold_margin $routed_hold_margin -repair_tns 100]
 legalize_changed $before $tree_displacement
 
 # new routes

@@ -103,3 +103,24 @@ proc changes {before} {
   }
   return [list $added $resized $moved]
 }
+
+# Slew, capacitance and fanout, then setup, then hold, then slew,
+# capacitance and fanout again for the nets that hold buffers lengthened.
+# Delay cells are buffers too: with sg13g2_buf_1 and buf_2 barred,
+# repair_design took sg13g2_dlygate4sd3_1 as a fanout buffer (route-7's
+# first repair: 1.8 ns of slew and -1.17 ns of setup at sign-off), so they
+# are barred outside hold repair. setup_args and hold_args are passed on.
+proc repair_routed_design {slew_margin cap_margin setup_args hold_args} {
+  set delay_cells [get_lib_cells */sg13g2_dlygate4sd*]
+  if {[llength $delay_cells] == 0} {
+    error "no delay cells sg13g2_dlygate4sd* in the loaded libraries"
+  }
+  set_dont_use $delay_cells
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup {*}$setup_args
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$hold_args
+  set_dont_use $delay_cells
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  unset_dont_use $delay_cells
+}
