@@ -47,6 +47,7 @@ global_route -start_incremental
 repair_routed_design $slew_margin $cap_margin \
   [list -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap] \
   [list -hold_margin $eco_hold_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap]
+set loaded [buffer_loaded_drivers $::env(ECO_PARASITICS)/slow_1p08V_125C.spef slow 1.12 $loaded_fraction $loaded_buffer]
 
 legalize_changed $before $tree_displacement
 
@@ -65,5 +66,5 @@ write_def $::env(ECO_DIR)/6_final.def
 write_verilog $::env(ECO_DIR)/6_final.v
 
 lassign [changes $before] added resized moved
-log_status eco_round_1 $start [format "extracted base at clk_core %.4f ns: setup WNS %.3f ns on %d endpoints, hold WNS %.3f ns; %d cells added, %d resized, %d moved, %d nets rerouted, %d routing violations, %d antenna rounds" \
-  [get_property [get_clocks clk_core] period] $setup_before $failing_before $hold_before $added $resized $moved $rerouted [detailed_route_num_drvs] $rounds]
+log_status eco_round_1 $start [format "extracted base at clk_core %.4f ns: setup WNS %.3f ns on %d endpoints, hold WNS %.3f ns; %d cells added, %d resized, %d moved, %d loaded drivers buffered, %d nets rerouted, %d routing violations, %d antenna rounds" \
+  [get_property [get_clocks clk_core] period] $setup_before $failing_before $hold_before $added $resized $moved [llength $loaded] $rerouted [detailed_route_num_drvs] $rounds]

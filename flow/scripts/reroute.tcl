@@ -124,3 +124,84 @@ proc repair_routed_design {slew_margin cap_margin setup_args hold_args} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   unset_dont_use $delay_cells
 }
+
+# drivers whose extracted load exceeds this share of their capacitance limit
+# get a buffer beside them (buffer_loaded_drivers)
+set loaded_fraction 0.8
+set loaded_buffer sg13g2_buf_8
+
+# repair_design cannot mend a capacitance miss on a net whose parasitics
+# come from a SPEF: after it buffers the net, the driver keeps the net's
+# extracted capacitance, so it sees no gain (route-7's first repair, on a
+# net of 318 fF at slow: 56 misses found, 5 buffers inserted, all 8 misses
+# left). Here each driver whose extracted load at the slow corner is over
+# the share 'fraction' of its capacitance limit gets a buffer beside it,
+# which takes the whole net. The SPEF is read again with its capacitance
+# divided by the fraction, so that report_check_types lists those drivers.
+# Returns the drivers buffered.
+proc buffer_loaded_drivers {spef corner c_unit fraction buffer_cell} {
+  set margined $::env(FLOW_DIR)/[file tail [file rootname $spef]]_margined.spef
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  set scaled [format %.4f [expr {$c_unit / $fraction}]]
+  if {![regsub -line {^\*C_UNIT \S+ PF$} $text "*C_UNIT $scaled PF" text]} {
+    error "$spef has no '*C_UNIT' line"
+  }
+  set out [open $margined w]
+  puts -nonewline $out $text
+  close $out
+  unset text
+  read_spef -corner $corner $margined
+
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -no_line_splits -corner $corner
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend drivers $name
+    }
+  }
+  set buffered {}
+  foreach name [lsort -unique $drivers] {
+    # the cell's name is escaped, a macro's bus pin is not
+    set slash [string last / $name]
+    set pattern [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]][string range $name $slash end]
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] != 1} {
+      error "capacitance report names pin '$name', which matches [llength $pin] pins"
+    }
+    set net [get_nets -of_objects $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    # the clock tree is the tree stage's, and frozen in the late change
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    # the net's pins change, so its wires go; it is routed again
+    set db_net [$iterm getNet]
+    if {[$db_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$db_net getWire]
+    }
+    # insert_buffer -net crashed in insertBufferAfterDriver: the loads are
+    # given instead, and names, without which it crashed in makeNewName
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      error "$name drives no input pin"
+    }
+    insert_buffer -load_pins $loads -buffer_cell $buffer_cell \
+      -buffer_name loaded_driver_buffer -net_name loaded_driver_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend buffered $name
+  }
+  read_spef -corner $corner $spef
+  file delete $margined
+  return $buffered
+}
