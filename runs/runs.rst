@@ -114,6 +114,30 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 0 router markers; KLayout main rules clean
      - 1.120 mm2
      - 55.4%
+   * - route-7
+     - 33df0e4 (clean clone, make -k signoff; stages to routing built at 38a918f with the same inputs)
+     - GDS and sign-off, SIGNOFF PASS; late change
+     - 2370 x 1975
+     - +0.207 ns (sign-off, extracted)
+     - 0
+     - see the late change's record
+     - +0.039 ns, passes at every corner (sign-off)
+     - 0
+     - 0 router markers; KLayout main rules clean
+     - 1.123 mm2
+     - 55.4%
+   * - route-7, first repair
+     - c8f495e (same clone)
+     - repair on the routed database, GDS, sign-off stopped after timing
+     - 2370 x 1975
+     - -1.172 ns (sign-off, delay cells used as fanout buffers)
+     - not read
+     - not run
+     - passes (38 of 39 slack items passed, the one failure setup)
+     - 0
+     - not run
+     - not read
+     - not read
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
@@ -138,7 +162,7 @@ Synthesis of both sizes, standard cells without the synthesis buffers and ties t
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, and that of the late change's round in ``eco_round_1.rst``.
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, and that of the late change's round in ``eco_round_1.rst``.
 
 Last RTL changes before freeze
 ------------------------------
