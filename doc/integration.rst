@@ -3,7 +3,7 @@ STS estimator integration
 
 The STS estimator (``sts``) is delivered to the chip as a hard block on IHP SG13G2. It is a flat layout of standard cells and twelve SRAMs in a rectangular die of 2,370 x 1,975 um, with its pins on the north, west and east edges and its supply pins on TopMetal1. Its function, ports and registers are given in the STS estimator specification and the STS estimator interface. Two revisions are delivered with the same outline, pins, macro placement and clock tree: the base revision with ``clk_core`` at 120 MHz, and the late-change revision at 124.8 MHz (partition hand-off sheet, Late change).
 
-Figures taken from a layout name their run. Run route-4 is the flow of commit d6ca00e on the RTL of commit 7e14dd9, recorded at commit 7129077, and it is the last run that the sign-off command has judged. The block is not signed off, and its misses are listed under Open items.
+Figures taken from a layout name their run. Run route-7 is ``make -k signoff`` in a clean clone, ending at commit 33df0e4, on the RTL of commit 7e14dd9 (run record route-7). The sign-off command gave its base revision SIGNOFF PASS. What is still open is listed under Open items.
 
 Outline
 -------
@@ -20,7 +20,7 @@ Outline
    * - Macros
      - 12 SRAMs, 1.383 mm2
    * - Standard-cell utilization
-     - 55.6% of the core, macros counted (route-4)
+     - 55.4% of the core, macros counted (route-7)
 
 The outline was fixed at RTL freeze and is held by the locked limits (die area and aspect ratio). It does not change in the late-change revision.
 
@@ -116,47 +116,47 @@ The clock tree was built once, at the late change's period, and is frozen in the
    * - ``clk_core``
      - slow
      - 5,952
-     - 2.526
-     - 4.444
-     - 3.635
-     - 1.918
+     - 2.521
+     - 2.753
+     - 2.610
+     - 0.232
    * - ``clk_core``
      - fast
      - 5,952
-     - 1.108
-     - 2.078
-     - 1.634
-     - 0.970
+     - 1.101
+     - 1.279
+     - 1.152
+     - 0.179
    * - ``clk_sample``
      - slow
      - 490
-     - 1.782
-     - 2.500
-     - 2.068
-     - 0.718
+     - 2.285
+     - 2.810
+     - 2.635
+     - 0.525
    * - ``clk_sample``
      - fast
      - 490
-     - 0.830
-     - 1.308
-     - 0.998
-     - 0.478
+     - 1.017
+     - 1.415
+     - 1.179
+     - 0.397
    * - ``clk_reg``
      - slow
      - 80
-     - 0.849
-     - 0.912
-     - 0.898
-     - 0.063
+     - 0.831
+     - 0.891
+     - 0.879
+     - 0.060
    * - ``clk_reg``
      - fast
      - 80
-     - 0.367
-     - 0.388
-     - 0.378
-     - 0.022
+     - 0.356
+     - 0.377
+     - 0.369
+     - 0.021
 
-These figures are from the clock report of route-4 on its final database, with extracted parasitics. With the SRAM clock pins counted, the ``clk_core`` skew at the slow corner is 1.920 ns. This skew is the cause of the setup and hold misses under Open items.
+These figures are from the project's clock report of route-7 on its final database, with the flow's nominal extraction. With the SRAM clock pins counted, the skews are unchanged (0.232 ns for ``clk_core`` and 0.525 ns for ``clk_sample`` at the slow corner). The sign-off command's clock check passes, with a clock-pin slew of 78 ps at the typical corner. The ``clk_sample`` skew is over the project's own target of 0.35 ns and is listed under Open items.
 
 Crossings
 ---------
@@ -278,7 +278,7 @@ A budget is the delay outside the block, counted from the mean clock arrival at 
 
 The budgets of the four interfaces are those of the partition hand-off sheet, section Targets, and do not change with the late change. The scan budgets of the functional mode are the block's own, because the chains are idle in that mode and ``scan_en`` and ``scan_mode`` are held at 0. In the shift mode each port has 10 ns on input and output against the clock of its domain, and ``scan_en`` and ``scan_mode`` have 10 ns against all three clocks.
 
-The chip times its side of each port path against the block's mean register arrival. The figures used by the sign-off command for route-4 are:
+The chip times its side of each port path against the block's mean register arrival. The figures that the sign-off command used for route-7 are:
 
 .. list-table::
    :header-rows: 1
@@ -288,24 +288,24 @@ The chip times its side of each port path against the block's mean register arri
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 3.521
-     - 2.260
-     - 1.571
+     - 2.536
+     - 1.614
+     - 1.106
    * - ``clk_sample``
-     - 2.031
-     - 1.331
-     - 0.942
+     - 2.580
+     - 1.634
+     - 1.118
    * - ``clk_reg``
-     - 0.867
-     - 0.556
-     - 0.375
+     - 0.847
+     - 0.544
+     - 0.367
 
-The sign-off command holds the registers on port paths to within 0.5 ns of this mean. In route-4 the ``clk_core`` port registers spread to 0.886 ns at the slow corner (``g_row[1].u_energy.rd_data``), which is listed under Open items.
+The sign-off command holds the registers on port paths to within 0.5 ns of this mean. In route-7 they lie within 0.364 ns at the slow corner.
 
 Power
 -----
 
-The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block. The supply pins are the TopMetal1 straps, which run the full height of the die. The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4.
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block. The supply pins are the TopMetal1 straps, which run the full height of the die. The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4. The script's output for route-7's final database has the same rows, compared line by line.
 
 ===  ======  =========  ======  ==========  ==========  ============  ===========  ===============
 Net  Use     Layer      Straps  Width (um)  Pitch (um)  First x (um)  Last x (um)  y (um)
@@ -344,7 +344,7 @@ VSS  ground  TopMetal1  31      2.20        75.60       31.36         2299.36   
 
 Signals are routed on Metal2 to Metal5 and clock nets on Metal4 and Metal5. Metal1 carries only the rails and cell pins, and TopMetal1 only the supply straps.
 
-The locked limit on static IR drop is 3% on each rail, with the block fed at its TopMetal1 pins. Because the drops of the chip's grid and the block's grid add, the chip's drop down to these pins comes on top of the block's. The partition hand-off sheet gives the block the whole 3% and names no chip-wide figure to share. In route-4 the block takes 2.19 mV (0.18%) on ``VDD`` and 2.74 mV (0.23%) on ``VSS`` at 83.3 mW, the power of the testbench workload at 120 MHz, with the supply at 1.20 V. On the figure of route-4, a chip that holds each cell to 3% in all can take up to 2.77% on its own grid down to the block's pins.
+The locked limit on static IR drop is 3% on each rail, with the block fed at its TopMetal1 pins. Because the drops of the chip's grid and the block's grid add, the chip's drop down to these pins comes on top of the block's. The partition hand-off sheet gives the block the whole 3% and names no chip-wide figure to share. In route-7 the block takes 2.39 mV (0.20%) on ``VDD`` and 1.97 mV (0.16%) on ``VSS`` at 79.5 mW, the power of the testbench workload at 120 MHz, with the supply at 1.20 V. On the figure of route-7, a chip that holds each cell to 3% in all can take up to 2.80% on its own grid down to the block's pins.
 
 Keep-outs
 ---------
@@ -358,7 +358,7 @@ Inside the block, standard cells are kept 40 um from each SRAM by removing the r
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, on one of eight chains. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-4.
+Every flip-flop is a scan flip-flop, on one of eight chains. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-7.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +386,7 @@ Every flip-flop is a scan flip-flop, on one of eight chains. No chain changes cl
 
 In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at 25 MHz (40 ns). ``scan_en`` is also the test enable of the clock gates, which are open while the chains shift. ``scan_mode`` bypasses the reset synchronizers. No chain ends on the first stage of a synchronizer. A chip that joins chains of different domains must add a lockup element between them. In functional operation both controls must be held at 0.
 
-Capture at the shift frequency is not a mode of its own. Its data paths are timed in the functional mode at a shorter period, and with ``scan_mode`` at 1 the reset pins are timed in the shift mode. A shift pattern through all eight chains of the final netlist passes in route-4 (``make scan-shift``).
+Capture at the shift frequency is not a mode of its own. Its data paths are timed in the functional mode at a shorter period, and with ``scan_mode`` at 1 the reset pins are timed in the shift mode. A shift pattern through all eight chains of the final netlist passes in route-7 (``make scan-shift``).
 
 The SRAMs' BIST ports are tied off inside the block, and no SRAM test port reaches the pins. All SRAMs can be read through the debug registers (STS estimator interface, section Debug reads).
 
@@ -427,45 +427,33 @@ The views carry the timing of the database they are built from.
 Open items
 ----------
 
-The late-change revision has no sign-off run yet, and the sign-off record holds no whole run of the base revision. The misses of route-4 are:
+The base revision of route-7 passes every check of the sign-off command. These targets of the project's own are missed there:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Figure (route-4)
-     - Limit
-   * - setup, functional mode, slow corner, 8.3333 ns
-     - -1.434 ns, 10 of 13,754 endpoints
-     - 0
-   * - hold, functional and shift modes
-     - -0.146 ns slow, -0.199 ns typical, -0.222 ns fast, worst from ``smp_last`` into ``u_capture.in_last``
-     - 0
-   * - port-register skew, ``clk_core``
-     - 0.886 ns slow, 0.585 ns typical
-     - 0.5 ns
-   * - clock-pin slew, typical corner
-     - 424 ps on 7 of 6,522 pins
-     - 150 ps
-   * - slew and capacitance, slow corner
-     - 184 pins over the slew limit, 138 over the capacitance limit
-     - Liberty and SDC limits
-   * - buffer at each port
-     - 81 ports meet logic with no buffer between
-     - 0 ports
-   * - bank read paths at 8.0128 ns
-     - 0.346 ns of slack
+   * - Item
+     - Figure (route-7)
+     - Target
+   * - ``clk_sample`` skew, registers and SRAMs, slow corner (clock report)
+     - 0.525 ns
+     - 0.35 ns
+   * - bank read paths at 8.0128 ns (routed report)
+     - 0.323 ns of slack, in banks 1, 3 and 7
      - 0.35 ns reserve
-   * - hold at the SRAM inputs
-     - -0.037 ns slow, -0.136 ns fast, with 1,310 delay cells
-     - 0
+   * - local standard-cell density, 50 um bins
+     - 90 of 1,243 bins over, worst 96.6% at the north register-port band
+     - 70%
+   * - the kit's stricter antenna deck
+     - 8 places over a ratio of 200, 5 of them over 220, worst 238.3
+     - 200, with up to 220 allowed to stand
 
-The worst hold path starts at a pin of the sample stream. The block must meet it with the chip's minimum delay of 0, and the fix lies in the block.
+The hand-off SPEF is one nominal extraction for all three corners, where the sign-off command scales wire capacitance by 1.12 at slow and 0.88 at fast; a corner-scaled SPEF for each corner is not yet written. The late-change revision's status is given in the README with its run.
 
 Pin positions
 -------------
 
-The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4 and is given unchanged. It lists the pins of each edge in order of position, north from west to east, west and east from south to north. The script reads the database named by ``ODB`` (default ``$FLOW_DIR/6_final.odb``) and writes the table to ``$FLOW_DIR/reports/pins.rst``.
+The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4 and is given unchanged. The script's output for route-7's final database has the same rows, compared line by line. It lists the pins of each edge in order of position, north from west to east, west and east from south to north. The script reads the database named by ``ODB`` (default ``$FLOW_DIR/6_final.odb``) and writes the table to ``$FLOW_DIR/reports/pins.rst``.
 
 =============  =========  =====  ======  =======  =======
 Pin            Direction  Edge   Layer   x (um)   y (um)
