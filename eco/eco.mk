@@ -18,10 +18,8 @@ eco-validate:
 	$(SIGNOFF) validate $(ECO_CONFIG)
 
 # round 1 on a copy of the routed base database, timed with the base
-# sign-off's parasitics
+# sign-off's parasitics, and round 2 on round 1's
 ECO_PARASITICS ?= build/signoff/sts/parasitics
-ECO_OPENROAD = ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_PARASITICS=$(ECO_PARASITICS) \
-	$(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ECO_ORFS_DIR := $(ECO_DIR)/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS_DIR)/results/ihp-sg13g2/sts/base
 
@@ -30,10 +28,31 @@ ECO_ORFS_RESULTS := $(ECO_ORFS_DIR)/results/ihp-sg13g2/sts/base
 $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef:
 	@echo "$@ not found: the base revision's sign-off (make signoff-run) writes it"; exit 1
 
-$(ECO_DIR)/6_final.odb: $(FLOW_DIR)/6_final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+ECO_ROUND_1 := $(ECO_DIR)/round_1
+ECO_EXTRACT_1 := $(ECO_DIR)/extract_1
+
+$(ECO_ROUND_1)/6_final.odb: $(FLOW_DIR)/6_final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef \
 	  eco/round_1.tcl flow/scripts/reroute.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_ROUND_1)/logs
+	ECO_DIR=$(ECO_ROUND_1) ECO_BASE=$(ECO_BASE) ECO_PARASITICS=$(ECO_PARASITICS) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  eco/round_1.tcl > $(ECO_ROUND_1)/logs/round_1.log 2>&1 || { rm -f $@; tail -30 $(ECO_ROUND_1)/logs/round_1.log; exit 1; }
+	@tail -1 $(ECO_ROUND_1)/STATUS.txt
+
+# round 1's database extracted in a process of its own, as the base's
+# routed repair is (kit vias, corner spread)
+$(ECO_EXTRACT_1)/5_3_extract_slow.spef: $(ECO_ROUND_1)/6_final.odb flow/scripts/extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_EXTRACT_1)
+	cp $(ECO_ROUND_1)/6_final.odb $(ECO_EXTRACT_1)/5_2_route.odb
+	FLOW_DIR=$(ECO_EXTRACT_1) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/extract.tcl \
+	  > $(ECO_EXTRACT_1)/extract.log 2>&1 || { rm -f $@; tail -30 $(ECO_EXTRACT_1)/extract.log; exit 1; }
+	@tail -1 $(ECO_EXTRACT_1)/STATUS.txt
+
+# round 2 on round 1's database, timed with that extraction
+$(ECO_DIR)/6_final.odb: $(ECO_ROUND_1)/6_final.odb $(ECO_EXTRACT_1)/5_3_extract_slow.spef eco/round_2.tcl flow/scripts/reroute.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_DIR)/logs
-	$(ECO_OPENROAD) eco/round_1.tcl > $(ECO_DIR)/logs/round_1.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/logs/round_1.log; exit 1; }
+	cat $(ECO_ROUND_1)/STATUS.txt $(ECO_EXTRACT_1)/STATUS.txt > $(ECO_DIR)/STATUS.txt
+	ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_ROUND_1)/6_final.odb ECO_PARASITICS=$(ECO_EXTRACT_1) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  eco/round_2.tcl > $(ECO_DIR)/logs/round_2.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/logs/round_2.log; exit 1; }
 	@tail -1 $(ECO_DIR)/STATUS.txt
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
