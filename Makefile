@@ -59,14 +59,16 @@ eco-signoff-run: eco-gds
 	$(SIGNOFF) run signoff/sts_eco.toml $(RECORD) --out build/signoff/sts_eco
 
 # the late change: disturbance count, scan shift and floorplan on its database
+# The reports run first, so that a failing check does not leave them out
+# (route-7: the density check failed and the reports were run by hand).
 eco-checks: eco-count
-	$(PYTHON) flow/check/scan_shift.py --odb $(ECO_DIR)/6_final.odb --out build/scan_shift_eco
-	$(PYTHON) flow/check/check_floorplan.py --final $(ECO_DIR)/6_final.odb
 	CORE_PERIOD=8.0128 STAGE=6_final FLOW_DIR=$(ECO_DIR) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  flow/scripts/report_final.tcl > $(ECO_DIR)/logs/final_8.0128.log 2>&1
 	STAGE=6_final FLOW_DIR=$(ECO_DIR) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  flow/scripts/report_clocks.tcl > $(ECO_DIR)/logs/report_clocks.log 2>&1
-	@tail -3 $(ECO_DIR)/STATUS.txt
+	@tail -2 $(ECO_DIR)/STATUS.txt
+	$(PYTHON) flow/check/scan_shift.py --odb $(ECO_DIR)/6_final.odb --out build/scan_shift_eco
+	$(PYTHON) flow/check/check_floorplan.py --final $(ECO_DIR)/6_final.odb
 
 check-final: $(FLOW_DIR)/6_final.odb
 	$(PYTHON) flow/check/check_floorplan.py --final $(FLOW_DIR)/6_final.odb

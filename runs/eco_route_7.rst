@@ -25,4 +25,33 @@ Round 2 runs on round 1's database. It is timed with an extraction of that datab
 Sign-off of the late change
 ---------------------------
 
-See ``eco_route_7_signoff.txt``.
+**SIGNOFF PASS** for ``signoff/sts_eco.toml``: 30 checks passed, and rebuilt, levels, faults and record were not applicable. ``record`` wrote the late change's 17 figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command, 8.0128 ns)
+     - Late change on route-7
+   * - Setup WNS, slow, both modes
+     - +0.066 ns
+   * - Hold WNS (fast)
+     - +0.038 ns
+   * - Slew and capacitance
+     - no pin over
+   * - Frozen (ports, logic, clock tree, pins, pin order, outline) and equiv
+     - pass
+   * - ``cells_added_or_moved`` (goal at most 1,500)
+     - 26
+   * - DRC / LVS
+     - clean (2,301 s) / clean
+   * - Power, workload with ``clk_core`` at 8.0128 ns
+     - 82.1 mW
+   * - Cell area
+     - 1.123 mm2
+
+The project's count (``eco_route_7_count.txt``) gives 20 cells added, 0 removed, 11 moved and 11 resized against the base, 31 added or moved. Flops, macros, pins, pin order, outline and the 2,385 clock-tree cells are unchanged. The sign-off command's figure is 26. The two counts were not reconciled cell by cell. Both are far inside 1,500.
+
+The own checks on round 2's database: the count passed, scan shift passed through all eight chains, and the views of the revision were built and read back (``make eco-views``, all passed). The floorplan check failed on local density alone (91 bins over 70%, the base has 90). Because of that failure the make recipe stopped before the routed and clock reports. Those two were then run by hand with the same commands, and the recipe now runs them first.
+
+- Routed report at 8.0128 ns (``eco_route_7_final_8.0128.txt``, the flow's nominal extraction): the 256 bank read paths keep 0.323 ns, unchanged from the base. The reserve of 0.35 ns is missed in banks 1, 3 and 7, as in the base. 22 macro paths are under 0.35 ns, the worst at 0.178 ns (base: 0.045 ns). SRAM input hold is +0.147 / +0.043 ns.
+- Clock report (``eco_route_7_clocks.txt``): ``clk_core`` skew 0.232 ns and ``clk_sample`` 0.529 ns at slow. The tree cells are the base's (count above); ``clk_sample`` reads 4 ps more than in the base, which was not traced.

@@ -4,7 +4,12 @@
 
 ![routed layout of the signed-off base revision, run route-7](runs/route_7.png)
 
-The base revision at 120 MHz is **signed off**. Run route-7 is `make -k signoff RECORD=--record` in a clean clone whose build folder began empty, and it ended at commit 33df0e4 (`runs/route_7.rst` gives its course). The sign-off command gave SIGNOFF PASS for `signoff/sts.toml` in both modes: setup, hold, electrical, clocks, DRC, LVS, power, IR and the rest, 29 checks in all. The late change to 124.8 MHz runs from that database (see below). Four of the project's own targets are missed: the `clk_sample` skew, local density, the bank read reserve at 8.0128 ns, and the stricter antenna deck. Each stands in `signoff/pending` with its figure and cause.
+Both revisions are **signed off**. Run route-7 is `make -k signoff RECORD=--record` in a clean clone whose build folder began empty (`runs/route_7.rst` gives its course).
+
+- Base revision, 120 MHz: SIGNOFF PASS for `signoff/sts.toml` in both modes at commit 33df0e4, with 29 checks passed. These include setup, hold, electrical, clocks, DRC, LVS, power and IR.
+- Late change, 124.8 MHz: two timing-ECO rounds on that database, with 26 cells added or moved. It gave SIGNOFF PASS for `signoff/sts_eco.toml` at commit cebdaa6, with 30 checks passed (`runs/eco_route_7.rst`).
+
+Both databases also passed `signoff run --release` (see Release). Four of the project's own targets are missed: the `clk_sample` skew, local density, the bank read reserve at 8.0128 ns, and the stricter antenna deck. Each stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -32,7 +37,23 @@ Figures are from route-7's base revision (commit 33df0e4, RTL of commit 7e14dd9)
 | Outline | 2,370 x 1,975 um (locked goal) | 2,370 x 1,975 um | sign-off goals |
 | Power, workload at 120 MHz | reported | 79.5 mW (route-4: 83.3 mW) | sign-off |
 | Static IR drop | at most 3% | 0.20% | sign-off |
-| Late change at 124.8 MHz | SIGNOFF PASS, at most 1,500 cells added or moved | route-7's round not yet judged | `runs/eco_round_1.rst` (route-6) |
+| **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks | `runs/eco_route_7_signoff.txt` (commit cebdaa6) |
+| Late change: setup and hold at 8.0128 ns | no negative slack | setup WNS +0.066 ns (slow), hold WNS +0.038 ns (fast) | sign-off |
+| Late change: disturbance | at most 1,500 cells added or moved | 26 (sign-off); 31 by the project's count (20 added, 11 moved, 11 resized) | `runs/eco_route_7_count.txt` |
+| Late change: frozen netlist, tree, pins, outline | unchanged | frozen and equiv pass; flops, macros, pins and 2,385 tree cells unchanged | sign-off, count |
+| Late change: power, workload at 124.8 MHz | reported | 82.1 mW | sign-off |
+| Late change: bank read paths / macro paths at 8.0128 ns | reported after each round | 0.323 ns; 22 macro paths under 0.35 ns, worst 0.178 ns | `runs/eco_route_7_final_8.0128.txt` |
+
+## Release
+
+Release 1.0 is **not yet declared**. Both configurations pass the release bars of `signoff run --release`. The base passed at commit 6950887 (SIGNOFF PASS, 30 checks, record among them, `runs/route_7_release.txt`), and the late change's result is in `runs/eco_route_7_release.txt`. But the `make signoff` that built them did not run once on one commit. It ran in steps in one clean clone, each step pulled forward, as `runs/route_7.rst` and `runs/eco_route_7.rst` set out:
+- routing at 38a918f;
+- the repair on the routed database and the GDS at b672042;
+- the base sign-off at 33df0e4;
+- round 1 at 33df0e4;
+- round 2 and its sign-off at cebdaa6, with round 1's database moved into its new folder by hand.
+
+The stage keys show that the steps up to routing had the same inputs as the later commits. The one step left is a single uninterrupted `make -k signoff` on a clean checkout of the release commit, followed by `signoff run --release` on both configurations. It takes about three hours on 8 threads.
 
 ## Clock tree and closure
 
@@ -49,7 +70,12 @@ Route-4's 1.9 ns of `clk_core` skew came from clock gates that each drove up to 
 
 ## Late change to 124.8 MHz
 
-The late change runs `clk_core` at 8.0128 ns with the clock uncertainty kept at the locked 0.25 ns. It is a round of timing repair by sizing and buffering on a copy of the routed base database (`eco/round_1.tcl`), with no flop, clock-tree cell, pin or macro changed. `signoff/sts_eco.toml` judges it with the same locked limits and a `[frozen]` table on the base, and `eco/count_changes.py` counts the cells added and moved against the base and checks what must not change. Round 1 on route-6's base, timed with the base sign-off's parasitics, added 36 cells and resized 27 (49 added or moved against 1,500). At 8.0128 ns it passed slack (setup WNS +0.055 ns, from -0.213 ns on 6 endpoints), clocks, frozen, goals, DRC and LVS, and failed electrical (6 capacitance pins, worst 320 fF against 300 fF), power and IR (the workload bench is not yet given the 8.0128 ns period) and record. The round's script was changed after commit 2d4b5be, so it was not part of route-6's `make signoff`, whose own round (on the flow's extraction) left sign-off's figures unchanged and whose GDS step failed for want of the stream-out's folders, since fixed. Figures: `runs/eco_round_1.rst`.
+The late change runs `clk_core` at 8.0128 ns, with the clock uncertainty kept at the locked 0.25 ns. It makes two rounds of sizing and buffering on a copy of the routed base database, and changes no flop, clock-tree cell, pin or macro. `signoff/sts_eco.toml` judges it with the same locked limits and a `[frozen]` table on the base, and gives the workload bench the 8.0128 ns period for power. `eco/count_changes.py` counts the cells added and moved against the base and checks what must not change.
+
+- Round 1 (`eco/round_1.tcl`) is timed with the base sign-off's own parasitics. On route-7's base it added 17 cells and resized 11. Its sign-off then failed `slack` on one endpoint, by -0.0096 ns, through two weak gates that have no larger size.
+- Round 2 (`eco/round_2.tcl`) is timed with an extraction of round 1's database by the flow's `extract.tcl`, which read the same miss (-0.010 ns). It gives those two gates a buffer each and added 3 cells.
+
+Figures and causes are in `runs/eco_route_7.rst`. Route-6's round is in `runs/eco_round_1.rst`.
 
 ## Mutants
 
