@@ -55,3 +55,5 @@ The own checks on round 2's database: the count passed, scan shift passed throug
 
 - Routed report at 8.0128 ns (``eco_route_7_final_8.0128.txt``, the flow's nominal extraction): the 256 bank read paths keep 0.323 ns, unchanged from the base. The reserve of 0.35 ns is missed in banks 1, 3 and 7, as in the base. 22 macro paths are under 0.35 ns, the worst at 0.178 ns (base: 0.045 ns). SRAM input hold is +0.147 / +0.043 ns.
 - Clock report (``eco_route_7_clocks.txt``): ``clk_core`` skew 0.232 ns and ``clk_sample`` 0.529 ns at slow. The tree cells are the base's (count above); ``clk_sample`` reads 4 ps more than in the base, which was not traced.
+
+``signoff run signoff/sts_eco.toml --release`` in the same clone, at commit c7fc34c with the late change's figures recorded, gave SIGNOFF PASS with 31 checks. Record was among them, within 2% of the recorded figures (``eco_route_7_release.txt``).

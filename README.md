@@ -46,7 +46,7 @@ Figures are from route-7's base revision (commit 33df0e4, RTL of commit 7e14dd9)
 
 ## Release
 
-Release 1.0 is **not yet declared**. Both configurations pass the release bars of `signoff run --release`. The base passed at commit 6950887 (SIGNOFF PASS, 30 checks, record among them, `runs/route_7_release.txt`), and the late change's result is in `runs/eco_route_7_release.txt`. But the `make signoff` that built them did not run once on one commit. It ran in steps in one clean clone, each step pulled forward, as `runs/route_7.rst` and `runs/eco_route_7.rst` set out:
+Release 1.0 is **not yet declared**. Both configurations pass the release bars of `signoff run --release`. The base passed at commit 6950887 (SIGNOFF PASS, 30 checks, record among them, `runs/route_7_release.txt`), and the late change at commit c7fc34c (SIGNOFF PASS, 31 checks, record among them, `runs/eco_route_7_release.txt`). But the `make signoff` that built them did not run once on one commit. It ran in steps in one clean clone, each step pulled forward, as `runs/route_7.rst` and `runs/eco_route_7.rst` set out:
 - routing at 38a918f;
 - the repair on the routed database and the GDS at b672042;
 - the base sign-off at 33df0e4;
@@ -135,7 +135,7 @@ The project needs the `signoff` command, which is its sign-off, together with Op
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis to detailed placement, with timing reports at both core periods and a picture |
 | `make gds` | the flow to the routed, repaired and filled database and its GDS |
-| `make eco-gds` | the late change's round on the routed base and its GDS |
+| `make eco-gds` | the late change's two rounds on the routed base and its GDS |
 | `make views` | the hand-off views of a revision (`VIEW_REV=build/eco` for the late change) |
 | `make -k signoff` | both revisions to GDS, `signoff run` on each, the project's own checks, reports and views; add `RECORD=--record` to renew `runs/signoff.csv`; hours, outside CI |
 
