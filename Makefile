@@ -73,7 +73,7 @@ eco-checks: eco-count
 check-final: $(FLOW_DIR)/6_final.odb
 	$(PYTHON) flow/check/check_floorplan.py --final $(FLOW_DIR)/6_final.odb
 
-final-reports: $(FLOW_DIR)/6_final.odb flow/scripts/report_clocks.tcl flow/scripts/report_final.tcl flow/scripts/parasitics.tcl
+final-reports: $(FLOW_DIR)/6_final.odb flow/scripts/report_clocks.tcl flow/scripts/report_final.tcl flow/scripts/parasitics.tcl flow/scripts/spef.tcl
 	STAGE=6_final $(OPENROAD) flow/scripts/report_clocks.tcl > $(FLOW_DIR)/logs/report_clocks.log 2>&1
 	CORE_PERIOD=8.3333 STAGE=6_final $(OPENROAD) flow/scripts/report_final.tcl > $(FLOW_DIR)/logs/final_8.3333.log 2>&1
 	CORE_PERIOD=8.0128 STAGE=6_final $(OPENROAD) flow/scripts/report_final.tcl > $(FLOW_DIR)/logs/final_8.0128.log 2>&1

@@ -408,14 +408,14 @@ Views
      - abstract by ``write_abstract_lef -bloat_occupied_layers``: the outline, the 187 signal and 2 supply pins, and an obstruction over the whole outline on Metal1 to TopMetal1; TopMetal2 is free
      - pins against the database's ports by name, direction and shape
    * - Liberty
-     - functional-mode timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, written from the functional SDC without its driving cells
+     - functional-mode timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, written from the functional SDC without its driving cells and from the SPEF of the same corner
      - every input setup and hold and output arc against the block timed from its netlist and SPEF at the same corner, within 20 ps
    * - Verilog
      - final netlist with the scan chains stitched, fill and decap cells removed
      - ports and instance count against the database
    * - SPEF
-     - one file extracted with the kit's only RC rule deck, which serves the three corners
-     - no loaded net without parasitics
+     - one file for each corner (``sts_slow.spef``, ``sts_typ.spef``, ``sts_fast.spef``), extracted once with the kit's only RC rule deck and the kit's cut resistances, wire capacitance scaled by 1.12 at slow, 1.0 at typical and 0.88 at fast through the file's ``*C_UNIT``, as the sign-off command spreads its corners; a comment after each header names the corner and its scale
+     - no loaded net without parasitics at its own corner; the stated scale equals the file's ``*C_UNIT``, and the scales fall from slow to fast
    * - SDC
      - the functional and shift constraints written flat by ``write_sdc`` at the revision's ``clk_core`` period; port delays refer to register clock pins, since the budgets count from the mean clock arrival
      - read on the netlist and SPEF with the clocks at their periods and the test controls held
@@ -448,7 +448,7 @@ The base revision of route-7 passes every check of the sign-off command. These t
      - 8 places over a ratio of 200, 5 of them over 220, worst 238.3
      - 200, with up to 220 allowed to stand
 
-The hand-off SPEF is one nominal extraction for all three corners, where the sign-off command scales wire capacitance by 1.12 at slow and 0.88 at fast; a corner-scaled SPEF for each corner is not yet written. The late-change revision's status is given in the README with its run.
+The late-change revision's status is given in the README with its run.
 
 Pin positions
 -------------

@@ -31,28 +31,35 @@ $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef:
 ECO_ROUND_1 := $(ECO_DIR)/round_1
 ECO_EXTRACT_1 := $(ECO_DIR)/extract_1
 
+ECO_ROUND := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl
+ECO_ROUND_INPUTS := eco/round.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl $(FLOW_COMMON)
+
 $(ECO_ROUND_1)/6_final.odb: $(FLOW_DIR)/6_final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef \
-	  eco/round_1.tcl flow/scripts/reroute.tcl $(FLOW_COMMON)
+	  $(ECO_ROUND_INPUTS)
 	@mkdir -p $(ECO_ROUND_1)/logs
-	ECO_DIR=$(ECO_ROUND_1) ECO_BASE=$(ECO_BASE) ECO_PARASITICS=$(ECO_PARASITICS) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
-	  eco/round_1.tcl > $(ECO_ROUND_1)/logs/round_1.log 2>&1 || { rm -f $@; tail -30 $(ECO_ROUND_1)/logs/round_1.log; exit 1; }
+	ECO_ROUND=1 ECO_DIR=$(ECO_ROUND_1) ECO_BASE=$(ECO_BASE) ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef $(ECO_ROUND) > $(ECO_ROUND_1)/logs/round_1.log 2>&1 \
+	  || { rm -f $@; tail -30 $(ECO_ROUND_1)/logs/round_1.log; exit 1; }
 	@tail -1 $(ECO_ROUND_1)/STATUS.txt
 
 # round 1's database extracted in a process of its own, as the base's
 # routed repair is (kit vias, corner spread)
-$(ECO_EXTRACT_1)/5_3_extract_slow.spef: $(ECO_ROUND_1)/6_final.odb flow/scripts/extract.tcl $(FLOW_COMMON)
+$(ECO_EXTRACT_1)/5_3_extract_slow.spef: $(ECO_ROUND_1)/6_final.odb flow/scripts/extract.tcl flow/scripts/spef.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_EXTRACT_1)
 	cp $(ECO_ROUND_1)/6_final.odb $(ECO_EXTRACT_1)/5_2_route.odb
 	FLOW_DIR=$(ECO_EXTRACT_1) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/extract.tcl \
 	  > $(ECO_EXTRACT_1)/extract.log 2>&1 || { rm -f $@; tail -30 $(ECO_EXTRACT_1)/extract.log; exit 1; }
 	@tail -1 $(ECO_EXTRACT_1)/STATUS.txt
 
-# round 2 on round 1's database, timed with that extraction
-$(ECO_DIR)/6_final.odb: $(ECO_ROUND_1)/6_final.odb $(ECO_EXTRACT_1)/5_3_extract_slow.spef eco/round_2.tcl flow/scripts/reroute.tcl $(FLOW_COMMON)
+# round 2 on round 1's database, timed with that extraction, with the
+# weak-driver step (eco/round.tcl)
+ECO_WEAK_SLEW ?= 0.25
+$(ECO_DIR)/6_final.odb: $(ECO_ROUND_1)/6_final.odb $(ECO_EXTRACT_1)/5_3_extract_slow.spef $(ECO_ROUND_INPUTS)
 	@mkdir -p $(ECO_DIR)/logs
 	cat $(ECO_ROUND_1)/STATUS.txt $(ECO_EXTRACT_1)/STATUS.txt > $(ECO_DIR)/STATUS.txt
-	ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_ROUND_1)/6_final.odb ECO_PARASITICS=$(ECO_EXTRACT_1) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
-	  eco/round_2.tcl > $(ECO_DIR)/logs/round_2.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/logs/round_2.log; exit 1; }
+	ECO_ROUND=2 ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_ROUND_1)/6_final.odb ECO_SPEF_SLOW=$(ECO_EXTRACT_1)/5_3_extract_slow.spef \
+	  ECO_SPEF_FAST=$(ECO_EXTRACT_1)/5_3_extract_fast.spef ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) $(ECO_ROUND) \
+	  > $(ECO_DIR)/logs/round_2.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/logs/round_2.log; exit 1; }
 	@tail -1 $(ECO_DIR)/STATUS.txt
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb

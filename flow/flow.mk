@@ -87,7 +87,7 @@ $(eval $(call flow_stage,5_2_route,5_1_grt,route))
 # repair on the routed database, from parasitics extracted in a process of
 # its own
 $(FLOW_DIR)/keys/5_3_extract.key: $(FLOW_DIR)/keys/5_2_route.key FORCE
-	$(call write_key,$(FLOW_DIR)/keys/5_2_route.key flow/scripts/extract.tcl $(FLOW_COMMON))
+	$(call write_key,$(FLOW_DIR)/keys/5_2_route.key flow/scripts/extract.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/5_3_extract.spef: $(FLOW_DIR)/keys/5_3_extract.key $(FLOW_DIR)/5_2_route.odb
 	$(OPENROAD) flow/scripts/extract.tcl > $(FLOW_DIR)/logs/5_3_extract.log 2>&1 \
@@ -95,7 +95,7 @@ $(FLOW_DIR)/5_3_extract.spef: $(FLOW_DIR)/keys/5_3_extract.key $(FLOW_DIR)/5_2_r
 	@tail -1 $(FLOW_DIR)/STATUS.txt
 
 $(FLOW_DIR)/keys/5_3_repair.key: $(FLOW_DIR)/keys/5_3_extract.key FORCE
-	$(call write_key,$(FLOW_DIR)/keys/5_3_extract.key flow/scripts/repair_routed.tcl flow/scripts/reroute.tcl $(FLOW_COMMON))
+	$(call write_key,$(FLOW_DIR)/keys/5_3_extract.key flow/scripts/repair_routed.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/keys/5_3_repair.key $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_extract.spef
 	$(OPENROAD) flow/scripts/repair_routed.tcl > $(FLOW_DIR)/logs/5_3_repair.log 2>&1 \

@@ -315,28 +315,27 @@ def block_script(views, corner, constraints, detail):
             "}",
             'puts "INSTANCES [llength [get_cells *]]"',
         ]
-    lines.append(f"read_spef {{{views}/sts.spef}}")
-    if detail:
-        lines += [
-            "sta::redirect_string_begin",
-            "report_parasitic_annotation -report_unannotated",
-            "set text [sta::redirect_string_end]",
-            "set loaded 0",
-            "set first {}",
-            "set listing [regexp -inline {Found \\d+ unannotated drivers\\.\\n(?: \\S+\\n)*} $text]",
-            "foreach name [lrange [split [string trim [lindex $listing 0]] \\n] 1 end] {",
-            "  set name [string trim $name]",
-            "  set driver [get_pins -quiet $name]",
-            "  if {![llength $driver]} { set driver [get_ports -quiet $name] }",
-            "  set net [get_nets -quiet -of_objects $driver]",
-            "  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {",
-            "    incr loaded",
-            "    if {$first eq {}} { set first $name }",
-            "  }",
-            "}",
-            'regexp {Found (\\d+) unannotated drivers} $text -> unannotated',
-            'puts "ANNOTATION $unannotated $loaded $first"',
-        ]
+    lines.append(f"read_spef {{{views}/sts_{corner}.spef}}")
+    lines += [
+        "sta::redirect_string_begin",
+        "report_parasitic_annotation -report_unannotated",
+        "set text [sta::redirect_string_end]",
+        "set loaded 0",
+        "set first {}",
+        "set listing [regexp -inline {Found \\d+ unannotated drivers\\.\\n(?: \\S+\\n)*} $text]",
+        "foreach name [lrange [split [string trim [lindex $listing 0]] \\n] 1 end] {",
+        "  set name [string trim $name]",
+        "  set driver [get_pins -quiet $name]",
+        "  if {![llength $driver]} { set driver [get_ports -quiet $name] }",
+        "  set net [get_nets -quiet -of_objects $driver]",
+        "  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {",
+        "    incr loaded",
+        "    if {$first eq {}} { set first $name }",
+        "  }",
+        "}",
+        'regexp {Found (\\d+) unannotated drivers} $text -> unannotated',
+        'puts "ANNOTATION $unannotated $loaded $first"',
+    ]
     lines += [constraints, SLACKS]
     return "\n".join(lines)
 
@@ -378,7 +377,7 @@ def sdc_script(views, mode):
         "read_corners slow",
         f"read_verilog {{{views}/sts.v}}",
         "link_design sts",
-        f"read_spef {{{views}/sts.spef}}",
+        f"read_spef {{{views}/sts_slow.spef}}",
         f"read_sdc {{{views}/sts_{mode}.sdc}}",
         "foreach clock [all_clocks] {",
         '  puts "CLOCK [get_name $clock] [get_property $clock period] [get_property $clock is_propagated]"',
@@ -439,23 +438,38 @@ def check_netlist(lines, done, facts, report):
                   f"{facts['physical_only']} fill and decap cells)" + (f"; {link_problems[0]}" if link_problems else ""))
 
 
-def check_spef(lines, done, views, report):
-    path = os.path.join(views, "sts.spef")
+def spef_header(path):
+    """The stated wire-capacitance scale and the C_UNIT of a view's SPEF."""
     header = []
     if os.path.exists(path):
         with open(path) as file:
             header = [next(file, "") for _ in range(40)]
-    stated = any(line.startswith("// RC from") for line in header)
+    stated = [re.search(r"wire capacitance x(\S+): the (\w+) corner", line) for line in header
+              if line.startswith("// RC from")]
+    unit = [line.split()[1] for line in header if line.startswith("*C_UNIT ")]
+    return (stated[0].groups() if stated and stated[0] else None), (float(unit[0]) if unit else None)
+
+
+def check_spef(corner, lines, done, views, report):
+    """One corner's SPEF: read back on the netlist with no loaded driver left
+    unannotated, its header naming the corner and the capacitance scale, and
+    that scale equal to its C_UNIT. The scales must fall from slow to fast,
+    with typ at 1."""
+    name = f"spef_{corner}"
+    stated, unit = spef_header(os.path.join(views, f"sts_{corner}.spef"))
     annotation = [line.split()[1:] for line in lines if line.startswith("ANNOTATION ")]
     if not done or not annotation:
-        report.result("spef", False, f"parasitics not read back: {tail(lines)}")
+        report.result(name, False, f"parasitics not read back: {tail(lines)}")
         return
     unannotated, loaded = int(annotation[0][0]), int(annotation[0][1])
     first = f" (first {annotation[0][2]})" if len(annotation[0]) > 2 else ""
-    report.result("spef", loaded == 0 and stated,
-                  f"{unannotated} drivers without parasitics, {loaded} of them with loads{first}; " +
-                  ("the header names its RC deck and the corners that it serves" if stated else
-                   "no comment in the header on the corners that it serves"))
+    units = {c: spef_header(os.path.join(views, f"sts_{c}.spef"))[1] for c in CORNERS}
+    ordered = None not in units.values() and units["slow"] > units["typ"] > units["fast"] and units["typ"] == 1.0
+    consistent = stated is not None and stated[1] == corner and unit is not None and abs(float(stated[0]) - unit) < 1e-6
+    report.result(name, loaded == 0 and consistent and ordered,
+                  f"{unannotated} drivers without parasitics, {loaded} of them with loads{first}; header " +
+                  (f"names the {corner} corner at x{stated[0]}, C_UNIT {unit}" if stated else "states no corner or scale") +
+                  f"; C_UNIT by corner {units}" + ("" if ordered else ", NOT slow > typ = 1 > fast"))
 
 
 def check_sdc(mode, lines, done, views, period, report):
@@ -575,12 +589,14 @@ def main():
         os.unlink(wrapper)
 
     if constraints is None:
-        for name in ["netlist", "spef"] + [f"lib_{corner}" for corner in CORNERS]:
+        for name in ["netlist"] + [f"spef_{corner}" for corner in CORNERS] + [f"lib_{corner}" for corner in CORNERS]:
             report.result(name, False, "not run, since the func SDC could not be read")
     else:
         done, lines = results["block_slow"]
         check_netlist(lines, done, facts, report)
-        check_spef(lines, done, views, report)
+        for corner in CORNERS:
+            done, lines = results[f"block_{corner}"]
+            check_spef(corner, lines, done, views, report)
     for mode in MODES:
         done, lines = results[f"sdc_{mode}"]
         check_sdc(mode, lines, done, views, period, report)

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spef.tcl]
+
 # Parasitics for the reports: extracted where the database is detail-routed,
 # else estimated from global routing or placement. Returns whether they were
 # extracted and what they are.
@@ -16,16 +18,17 @@ proc load_parasitics {spef} {
     }
   }
   if {$wired} {
-    set rules $platform_dir/IHP_rcx_patterns.rules
-    if {![file exists $rules]} {
-      fail "RC rules $rules not found"
+    # as the sign-off command extracts (spef.tcl), one SPEF for each corner
+    set prefix [file rootname $spef]
+    if {[catch {extract_corners $spef $prefix {slow fast}} message]} {
+      fail "extraction: $message"
     }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    read_spef $spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner ${prefix}_$corner.spef
+      file delete ${prefix}_$corner.spef
+    }
     file delete $spef
-    return [list 1 "extracted with the platform's RC rules, one RC corner for both timing corners"]
+    return [list 1 "extracted with the platform's RC rules and the kit's cut resistances, wire capacitance x[dict get $::spef_corner_scales slow] at slow and x[dict get $::spef_corner_scales fast] at fast"]
   }
   if {$guided} {
     estimate_parasitics -global_routing

@@ -26,7 +26,7 @@ global_route -start_incremental
 repair_routed_design $slew_margin $cap_margin \
   [list -setup_margin $routed_setup_margin -repair_tns 100] \
   [list -hold_margin $routed_hold_margin -repair_tns 100]
-set loaded [buffer_loaded_drivers $::env(FLOW_DIR)/5_3_extract_slow.spef slow 1.12 $loaded_fraction $loaded_buffer]
+set loaded [buffer_loaded_drivers $::env(FLOW_DIR)/5_3_extract_slow.spef slow $loaded_fraction $loaded_buffer]
 legalize_changed $before $tree_displacement
 
 # new routes

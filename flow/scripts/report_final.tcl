@@ -299,9 +299,19 @@ foreach clock {clk_core clk_sample clk_reg} {
     say [format "%-11s %-5s %10s %10s %10s %10s" $clock $corner {*}$figures]
   }
 }
+
+# The summary above times scan_en and scan_mode free, as the flow does, so
+# its clk_core figure includes scan-enable paths at the functional period.
+# The sign-off's func mode holds both at 0: its figure follows.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set held_slacks [lmap path [find_timing_paths -to [get_clocks clk_core] -path_delay max -scenes [get_scenes slow] \
+                              -group_path_count 100000 -endpoint_path_count 1] {get_property $path slack}]
+set held_wns [expr {[llength $held_slacks] ? [ns [tcl::mathfunc::min {*}$held_slacks]] : "-"}]
+say ""
+say "clk_core setup WNS at slow with scan_en and scan_mode held at 0 (the func mode): $held_wns ns"
 close $report
 
 lassign [dict get $summary clk_core slow] core_wns
-log_status $name $start [format "clk_core %.4f ns, %s: bank reads min slack %s ns, wire+skew %s ns of 0.44; %d macro paths, %d below 0.35 ns, worst %s ns; SRAM hold slow %s fast %s ns, %d delay cells; clk_core setup WNS %s ns" \
+log_status $name $start [format "clk_core %.4f ns, %s: bank reads min slack %s ns, wire+skew %s ns of 0.44; %d macro paths, %d below 0.35 ns, worst %s ns; SRAM hold slow %s fast %s ns, %d delay cells; clk_core setup WNS %s ns with the test controls free, %s ns held at 0" \
   $period [expr {$wired ? "extracted" : "estimated"}] [ns $bank_slack] [ns $bank_sum] [llength $rows] $below [ns $worst_macro] \
-  [ns $hold_slow] [ns $hold_fast] $hold_cells $core_wns]
+  [ns $hold_slow] [ns $hold_fast] $hold_cells $core_wns $held_wns]

@@ -2,6 +2,8 @@
 # change's rounds: a record of the cells and nets, legalization of new and
 # resized cells only, and new routes for the nets that changed.
 
+source [file join [file dirname [info script]] spef.tcl]
+
 proc snapshot {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -130,28 +132,64 @@ proc repair_routed_design {slew_margin cap_margin setup_args hold_args} {
 set loaded_fraction 0.8
 set loaded_buffer sg13g2_buf_8
 
+# Puts a buffer of buffer_cell beside the driver pin (an STA pin), which
+# takes all of the pin's loads; its instance and net are named from
+# buffer_name and net_name. The net's pins change, so its wires are removed
+# for it to be routed again. A clock net is left as the tree stage built it
+# (frozen in the late change): returns 0 for one, else 1.
+proc buffer_beside_driver {pin buffer_cell buffer_name net_name} {
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set db_net [$iterm getNet]
+  if {[$db_net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {[$db_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$db_net getWire]
+  }
+  # insert_buffer -net crashed in insertBufferAfterDriver: the loads are
+  # given instead, and names, without which it crashed in makeNewName
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    error "$name drives no input pin"
+  }
+  insert_buffer -load_pins $loads -buffer_cell $buffer_cell \
+    -buffer_name $buffer_name -net_name $net_name \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return 1
+}
+
+# The STA pin of a name that a report gives: the cell's name is escaped, a
+# macro's bus pin is not.
+proc reported_pin {name} {
+  set slash [string last / $name]
+  set pattern [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]][string range $name $slash end]
+  set pin [get_pins -quiet $pattern]
+  if {[llength $pin] != 1} {
+    error "report names pin '$name', which matches [llength $pin] pins"
+  }
+  return $pin
+}
+
 # repair_design cannot mend a capacitance miss on a net whose parasitics
 # come from a SPEF: after it buffers the net, the driver keeps the net's
 # extracted capacitance, so it sees no gain (route-7's first repair, on a
 # net of 318 fF at slow: 56 misses found, 5 buffers inserted, all 8 misses
-# left). Here each driver whose extracted load at the slow corner is over
-# the share 'fraction' of its capacitance limit gets a buffer beside it,
-# which takes the whole net. The SPEF is read again with its capacitance
-# divided by the fraction, so that report_check_types lists those drivers.
-# Returns the drivers buffered.
-proc buffer_loaded_drivers {spef corner c_unit fraction buffer_cell} {
+# left). Here each driver whose extracted load at the corner is over the
+# share 'fraction' of its capacitance limit gets a buffer beside it, which
+# takes the whole net. The SPEF is read again with its capacitance divided
+# by the fraction (spef.tcl), so that report_check_types lists those
+# drivers. Returns the drivers buffered.
+proc buffer_loaded_drivers {spef corner fraction buffer_cell} {
   set margined $::env(FLOW_DIR)/[file tail [file rootname $spef]]_margined.spef
-  set in [open $spef]
-  set text [read $in]
-  close $in
-  set scaled [format %.4f [expr {$c_unit / $fraction}]]
-  if {![regsub -line {^\*C_UNIT \S+ PF$} $text "*C_UNIT $scaled PF" text]} {
-    error "$spef has no '*C_UNIT' line"
-  }
-  set out [open $margined w]
-  puts -nonewline $out $text
-  close $out
-  unset text
+  scale_spef $spef $margined [expr {1.0 / $fraction}]
   read_spef -corner $corner $margined
 
   sta::redirect_string_begin
@@ -165,43 +203,49 @@ proc buffer_loaded_drivers {spef corner c_unit fraction buffer_cell} {
   }
   set buffered {}
   foreach name [lsort -unique $drivers] {
-    # the cell's name is escaped, a macro's bus pin is not
-    set slash [string last / $name]
-    set pattern [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]][string range $name $slash end]
-    set pin [get_pins -quiet $pattern]
-    if {[llength $pin] != 1} {
-      error "capacitance report names pin '$name', which matches [llength $pin] pins"
+    if {[buffer_beside_driver [reported_pin $name] $buffer_cell loaded_driver_buffer loaded_driver_net]} {
+      lappend buffered $name
     }
-    set net [get_nets -of_objects $pin]
-    set iterm [sta::sta_to_db_pin $pin]
-    # the clock tree is the tree stage's, and frozen in the late change
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
-    }
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    # the net's pins change, so its wires go; it is routed again
-    set db_net [$iterm getNet]
-    if {[$db_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$db_net getWire]
-    }
-    # insert_buffer -net crashed in insertBufferAfterDriver: the loads are
-    # given instead, and names, without which it crashed in makeNewName
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] == 0} {
-      error "$name drives no input pin"
-    }
-    insert_buffer -load_pins $loads -buffer_cell $buffer_cell \
-      -buffer_name loaded_driver_buffer -net_name loaded_driver_net \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    lappend buffered $name
   }
   read_spef -corner $corner $spef
   file delete $margined
+  return $buffered
+}
+
+# Standard-cell drivers, buffers aside, whose output slew at the slow corner
+# is over slew_limit on a setup path under margin. Returns their output
+# pins' names.
+proc weak_drivers {margin slew_limit} {
+  set pins {}
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} {
+        continue
+      }
+      if {![string match sg13g2_* [get_property $cell ref_name]] || [get_property $cell is_buffer]} {
+        continue
+      }
+      if {[get_property $pin slew_max] > $slew_limit} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Each weak driver (weak_drivers) gets a buffer beside it, which takes its
+# net. Returns the drivers buffered.
+proc buffer_weak_drivers {margin slew_limit buffer_cell} {
+  set buffered {}
+  foreach name [weak_drivers $margin $slew_limit] {
+    if {[buffer_beside_driver [get_pins [string map {[ \\[ ] \\]} $name]] $buffer_cell weak_driver_buffer weak_driver_net]} {
+      lappend buffered $name
+      puts "weak driver $name: buffered"
+    }
+  }
   return $buffered
 }

@@ -7,7 +7,7 @@ set corner $::env(VIEW_CORNER)
 # fast corner took its clock-to-output delays from the slow one.
 read_corners $corner
 read_db $::env(VIEW_REV)/6_final.odb
-read_spef $view_dir/sts.spef
+read_spef $view_dir/sts_$corner.spef
 
 # func constraints without drivers
 # The input drivers are left out, because write_timing_model counts the

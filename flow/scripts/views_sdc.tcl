@@ -5,7 +5,9 @@ set mode $::env(VIEW_MODE)
 
 read_corners {slow fast}
 read_db $::env(VIEW_REV)/6_final.odb
-read_spef $view_dir/sts.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $view_dir/sts_$corner.spef
+}
 
 # constraints of the mode
 # The port budgets count from the mean clock arrival at the registers, so the

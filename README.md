@@ -72,8 +72,8 @@ Route-4's 1.9 ns of `clk_core` skew came from clock gates that each drove up to 
 
 The late change runs `clk_core` at 8.0128 ns, with the clock uncertainty kept at the locked 0.25 ns. It makes two rounds of sizing and buffering on a copy of the routed base database, and changes no flop, clock-tree cell, pin or macro. `signoff/sts_eco.toml` judges it with the same locked limits and a `[frozen]` table on the base, and gives the workload bench the 8.0128 ns period for power. `eco/count_changes.py` counts the cells added and moved against the base and checks what must not change.
 
-- Round 1 (`eco/round_1.tcl`) is timed with the base sign-off's own parasitics. On route-7's base it added 17 cells and resized 11. Its sign-off then failed `slack` on one endpoint, by -0.0096 ns, through two weak gates that have no larger size.
-- Round 2 (`eco/round_2.tcl`) is timed with an extraction of round 1's database by the flow's `extract.tcl`, which read the same miss (-0.010 ns). It gives those two gates a buffer each and added 3 cells.
+- Round 1 (`eco/round.tcl` with `ECO_ROUND=1`) is timed with the base sign-off's own parasitics. On route-7's base it added 17 cells and resized 11. Its sign-off then failed `slack` on one endpoint, by -0.0096 ns, through two weak gates that have no larger size.
+- Round 2 (the same script with `ECO_ROUND=2` and its weak-driver step) is timed with an extraction of round 1's database by the flow's `extract.tcl`, which read the same miss (-0.010 ns). It gives those two gates a buffer each and added 3 cells.
 
 Figures and causes are in `runs/eco_route_7.rst`. Route-6's round is in `runs/eco_round_1.rst`.
 
@@ -102,7 +102,7 @@ These cover what the sign-off command does not. Each was seen to fail on a bad i
 | Scan shift | `make scan-shift` | a pattern through all eight chains of the final netlist | passes |
 | Four-state reset | `make xcheck` | no control output unknown after any of five resets, RTL and synthesized netlist, Icarus | passes |
 | Clock report | `make final-reports` | skew and insertion by domain, SRAM clock pins, bank `B_CLK` against its capture registers | `runs/route_7_clocks.txt` |
-| Routed timing report | `make final-reports` | the 256 bank read paths at both periods, the macro-path histogram against 0.35 ns, SRAM input hold; timed with the test controls free, as the flow times them; the flow's nominal extraction | `runs/route_7_final_*.txt` |
+| Routed timing report | `make final-reports` | the 256 bank read paths at both periods, the macro-path histogram against 0.35 ns, SRAM input hold; timed with the test controls free, as the flow times them, and clk_core also with them held at 0 as in the func mode; extracted as the sign-off command extracts (kit cut resistances, capacitance x1.12 at slow and x0.88 at fast) | `runs/route_7_final_*.txt` |
 | Late-change count | `make eco-count` | cells added, removed, moved and resized; flops, macros, pins, outline and clock tree unchanged | `runs/eco_round_1.rst` |
 | Views | `make views check-views` | each hand-off view read back, Liberty arcs within 20 ps of the block's timing | passes (port slacks within 1.2 ps at each corner) |
 
