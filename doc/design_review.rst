@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The bank read budget assumed 0.15 ns of flip-flop setup. With 0.32 ns and a clock-to-output of 6.97 ns only 0.44 ns is left for wire and skew.
      - high
      - Budget restated. Each bank's ``B_CLK`` and its capture register share one clock-gate output, and the capture register is placed beside the macro.
-     - routed timing report of the 256 bank read paths at both periods (run route-7: 0.644 and 0.323 ns, wire and skew up to 0.170 ns of the 0.44 ns budget; the 0.35 ns reserve at 8.0128 ns is missed in banks 1, 3 and 7, where buffers at ``B_DOUT`` pins near their capacitance limit add wire; route-6 held it at 0.364 ns), and the clock report (``B_CLK`` shares a leaf with 4 of its 32 capture registers in every bank and arrives within 0.021 ns of them).
+     - routed timing report of the 256 bank read paths at both periods (run route-8: 0.644 and 0.324 ns, with wire and skew up to 0.170 ns of the 0.44 ns budget). The 0.35 ns reserve at 8.0128 ns is missed in banks 0, 1, 3 and 7, where about 0.14 ns of wire lies behind the ``B_DOUT`` pins. Route-6 held it at 0.364 ns. The clock report of route-8 shows that ``B_CLK`` shares a leaf with 4 of its 32 capture registers in every bank and arrives within 0.034 ns of them.
    * - R8
      - A core of 2,110 x 1,760 um with the 17.5 um margin gave a die of aspect 1.19499, outside the locked window.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The SRAM hold figures were the tables' worst entries.
      - low
      - Restated as about 0.6 ns (address) and 0.7 ns (data) at the slow corner and 0.25 ns at the fast corner.
-     - hold at the SRAM inputs in the routed timing report, slow and fast (run route-7: +0.147 and +0.043 ns with 967 delay cells; route-4 missed by 0.037 and 0.136 ns with 1,310)
+     - hold at the SRAM inputs in the routed timing report, slow and fast (run route-8: +0.174 and +0.048 ns with 986 delay cells, where route-4 missed by 0.037 and 0.136 ns with 1,310)
    * - S1
      - A dropped segment left every later segment correlated with the wrong code, and a core reset in the middle of a code misaligned the code stream.
      - high

@@ -138,6 +138,30 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - not run
      - not read
      - not read
+   * - route-8 (release)
+     - f21a2ce (clean clone, one uninterrupted make -k signoff)
+     - GDS and sign-off, SIGNOFF PASS, --release PASS; late change
+     - 2370 x 1975
+     - +0.323 ns (sign-off, extracted)
+     - 0
+     - see the late change's record
+     - +0.048 ns, passes at every corner (sign-off)
+     - 0
+     - 0 router markers; KLayout main rules clean
+     - 1.123 mm2
+     - 55.5%
+   * - route-8b
+     - f21a2ce with one site of cell padding in global placement (side branch, not merged)
+     - GDS, sign-off stopped after its timing checks, SIGNOFF FAIL on slack and electrical
+     - 2370 x 1975
+     - -0.171 ns (sign-off, extracted)
+     - not read
+     - -0.693 ns before the routed repair (extracted)
+     - passes (hold items of slack passed)
+     - 0
+     - 0 router markers; DRC not run
+     - 1.131 mm2
+     - 55.6%
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
@@ -162,7 +186,7 @@ Synthesis of both sizes, standard cells without the synthesis buffers and ties t
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, and that of the late change's round in ``eco_round_1.rst``.
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
 
 Last RTL changes before freeze
 ------------------------------
