@@ -17,18 +17,18 @@ sts,timed_endpoints,34749
 sts,wire_length_um,4.42766e+06
 sts_eco,bench_segment_cycles,31614
 sts_eco,bench_turnaround_cycles,50
-sts_eco,cell_area_um2,1.123e+06
-sts_eco,cells_added_or_moved,26
+sts_eco,cell_area_um2,1.1234e+06
+sts_eco,cells_added_or_moved,16
 sts_eco,core_area_um2,4.51852e+06
 sts_eco,die_area_um2,4.68075e+06
 sts_eco,die_aspect,1.2
-sts_eco,excepted_endpoints,7822
+sts_eco,excepted_endpoints,7828
 sts_eco,exceptions,32
-sts_eco,hold_slack_ns,0.038067
+sts_eco,hold_slack_ns,0.048721
 sts_eco,max_delays_ns,73.0128
 sts_eco,period_ns,8.0128
-sts_eco,power_mw,82.0642
-sts_eco,setup_slack_ns,0.066463
+sts_eco,power_mw,82.4331
+sts_eco,setup_slack_ns,0.057641
 sts_eco,synth_cells,121224
-sts_eco,timed_endpoints,34746
-sts_eco,wire_length_um,4.42645e+06
+sts_eco,timed_endpoints,34749
+sts_eco,wire_length_um,4.43079e+06
