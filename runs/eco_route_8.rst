@@ -66,3 +66,5 @@ Own checks on the late change's database: the count passed, and scan shift passe
 - Clock report (``eco_route_8_clocks.txt``): clk_core skew 0.512 ns and clk_sample 0.339 ns at slow, as in the base.
 
 Views: ``make eco-views`` starts a second make without the ``-o`` options, so it began to run round 1 again, since ``eco/round.tcl`` was newer than round 1's database. That make was stopped within two minutes, before round 1 wrote anything, and ``make views check-views VIEW_REV=build/eco`` with the same ``-o`` options then built the views and read them back: all checks passed, Liberty port slacks within 0.8 ps of the block's timing at each corner.
+
+``signoff run signoff/sts_eco.toml --release`` in the same clone at commit 45ed938, with the late change's figures recorded, gave SIGNOFF PASS with 31 checks, record among them (``eco_route_8_release.txt``).

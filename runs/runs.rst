@@ -140,7 +140,7 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - not read
    * - route-8 (release)
      - f21a2ce (clean clone, one uninterrupted make -k signoff)
-     - GDS and sign-off, SIGNOFF PASS, --release PASS; late change
+     - GDS and sign-off, SIGNOFF PASS, --release PASS; late change SIGNOFF PASS and --release PASS at 45ed938
      - 2370 x 1975
      - +0.323 ns (sign-off, extracted)
      - 0

@@ -7,7 +7,7 @@
 Both revisions pass the sign-off command. The design is **not signed off** in full, because the project's own floorplan check fails on local density and four other targets of the project's own are missed (below). Release 1.0 is **not declared**.
 
 - Base revision, 120 MHz: run route-8 is one uninterrupted `make -k signoff RECORD=--record` in a clean clone of commit f21a2ce, with an empty build folder and HOME. It gave SIGNOFF PASS for `signoff/sts.toml` in both modes, with 29 checks passed. `signoff run --release` on the same build passed with 30 checks, record among them (`runs/route_8.rst`).
-- Late change, 124.8 MHz: in the same make, round 1 ran and round 2 stopped on an OpenROAD error (RSZ-0074). `eco/round.tcl` now goes on past that error and says so (commit 45ed938). Round 2 and the late change's sign-off then ran in the same clone, with round 1's database kept: SIGNOFF PASS for `signoff/sts_eco.toml`, 30 checks (`runs/eco_route_8.rst`).
+- Late change, 124.8 MHz: in the same make, round 1 ran and round 2 stopped on an OpenROAD error (RSZ-0074). `eco/round.tcl` now goes on past that error and says so (commit 45ed938). Round 2 and the late change's sign-off then ran in the same clone, with round 1's database kept: SIGNOFF PASS for `signoff/sts_eco.toml`, 30 checks, and `signoff run --release` with 31 checks, record among them (`runs/eco_route_8.rst`).
 
 The missed targets of the project's own stand in `signoff/pending` with their figures and causes: `clk_core` skew, local density (three attempts), the bank read reserve at 8.0128 ns, the macro-path margin at 8.3333 ns and the stricter antenna deck.
 
@@ -37,7 +37,7 @@ Figures are from route-8's base revision (commit f21a2ce, RTL of commit 7e14dd9)
 | Outline | 2,370 x 1,975 um (locked goal) | 2,370 x 1,975 um | sign-off goals |
 | Power, workload at 120 MHz | reported | 79.8 mW (route-4: 83.3 mW) | sign-off |
 | Static IR drop | at most 3% | 0.20% | sign-off |
-| **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks{ECO_RELEASE_CELL} | `runs/eco_route_8_signoff.txt` |
+| **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks; `--release` PASS, 31 checks | `runs/eco_route_8_signoff.txt`, `runs/eco_route_8_release.txt` |
 | Late change: setup and hold at 8.0128 ns | no negative slack | setup WNS +0.058 ns (slow), hold WNS +0.049 ns (fast) | sign-off |
 | Late change: disturbance | at most 1,500 cells added or moved | 16 (sign-off); 17 by the project's count (15 added, 2 moved, 4 resized) | `runs/eco_route_8_count.txt` |
 | Late change: frozen netlist, tree, pins, outline | unchanged | frozen and equiv pass; flops, macros, pins and 2,412 tree cells unchanged | sign-off, count |
@@ -46,7 +46,7 @@ Figures are from route-8's base revision (commit f21a2ce, RTL of commit 7e14dd9)
 
 ## Release
 
-Release 1.0 is **not declared**. The base revision meets the release bars: route-8 is one uninterrupted `make -k signoff` on a clean checkout of commit f21a2ce, and `signoff run --release` passed on it. The late change does not yet: its round 2 stopped in that make, and it was finished at commit 45ed938 in the same clone with round 1's database kept. What remains is one uninterrupted `make -k signoff` on a clean checkout of a commit that contains the round fix, then `signoff run --release` on both configurations, about four hours on 8 threads. The tree stage does not repeat run to run (`runs/route_8.rst`), so that run will give figures of its own.
+Release 1.0 is **not declared**. The base revision meets the release bars: route-8 is one uninterrupted `make -k signoff` on a clean checkout of commit f21a2ce, and `signoff run --release` passed on it. The late change passed `signoff run --release` too, but not from that make: its round 2 stopped there, and it was finished at commit 45ed938 in the same clone with round 1's database kept. What remains is one uninterrupted `make -k signoff` on a clean checkout of a commit that contains the round fix, then `signoff run --release` on both configurations, about four hours on 8 threads. The tree stage does not repeat run to run (`runs/route_8.rst`), so that run will give figures of its own.
 
 ## Clock tree and closure
 
