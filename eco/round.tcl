@@ -69,25 +69,9 @@ set weak {}
 if {[info exists ::env(ECO_WEAK_SLEW)] && $::env(ECO_WEAK_SLEW) ne ""} {
   set weak [buffer_weak_drivers $eco_setup_margin $::env(ECO_WEAK_SLEW) $weak_buffer]
 }
-set repair_args [list $slew_margin $cap_margin \
+set repair_status [repair_routed_design $slew_margin $cap_margin \
   [list -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap] \
   [list -hold_margin $eco_hold_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap]]
-
-# Route-8's round 2 stopped with RSZ-0074 in the slew pass that follows
-# hold repair: a net that no step had changed had a global route, as read
-# from round 1's guides, to 1 of its 4 pins, and routing the nets again
-# globally did not mend it. On that error the round keeps what the repair
-# had done, goes on, and says so in its status line; sign-off judges slew
-# and capacitance as ever.
-set repair_status "completed"
-if {[catch {repair_routed_design {*}$repair_args} message]} {
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  puts "repair stopped: $message"
-  set repair_status "stopped by RSZ-0074"
-  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-}
 set loaded [buffer_loaded_drivers [dict get $spefs slow] slow $loaded_fraction $loaded_buffer]
 
 legalize_changed $before $tree_displacement

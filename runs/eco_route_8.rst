@@ -68,3 +68,5 @@ Own checks on the late change's database: the count passed, and scan shift passe
 Views: ``make eco-views`` starts a second make without the ``-o`` options, so it began to run round 1 again, since ``eco/round.tcl`` was newer than round 1's database. That make was stopped within two minutes, before round 1 wrote anything, and ``make views check-views VIEW_REV=build/eco`` with the same ``-o`` options then built the views and read them back: all checks passed, Liberty port slacks within 0.8 ps of the block's timing at each corner.
 
 ``signoff run signoff/sts_eco.toml --release`` in the same clone at commit 45ed938, with the late change's figures recorded, gave SIGNOFF PASS with 31 checks, record among them (``eco_route_8_release.txt``).
+
+After this run the RSZ-0074 handling moved from ``eco/round.tcl`` into ``repair_routed_design`` in ``flow/scripts/reroute.tcl``, around the last slew pass alone: an RSZ-0074 in an earlier step now stops the stage as any other error does, and the base's routed repair reports the same way. Round 2 run again with it on route-8's round-1 database (8 threads, scratch folder) stopped the last pass on the same net, went on, and wrote the same DEF (date aside) and netlist as the round above.

@@ -23,9 +23,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_routed_design $slew_margin $cap_margin \
+set repair_status [repair_routed_design $slew_margin $cap_margin \
   [list -setup_margin $routed_setup_margin -repair_tns 100] \
-  [list -hold_margin $routed_hold_margin -repair_tns 100]
+  [list -hold_margin $routed_hold_margin -repair_tns 100]]
 set loaded [buffer_loaded_drivers $::env(FLOW_DIR)/5_3_extract_slow.spef slow $loaded_fraction $loaded_buffer]
 legalize_changed $before $tree_displacement
 
@@ -37,5 +37,5 @@ set rounds [route_again $::env(FLOW_DIR)/reports/5_3_repair_drc.rpt $::env(FLOW_
 write_db $::env(FLOW_DIR)/5_3_repair.odb
 
 lassign [changes $before] added resized moved
-log_status 5_3_repair $start [format "extracted clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns before repair; %d cells added, %d resized, %d moved, %d drivers over %.0f%% of their capacitance limit buffered, %d nets rerouted, %d routing violations, %d antenna rounds" \
-  [get_property [get_clocks clk_core] period] $setup_before $hold_before $added $resized $moved [llength $loaded] [expr {100 * $loaded_fraction}] $rerouted [detailed_route_num_drvs] $rounds]
+log_status 5_3_repair $start [format "extracted clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns before repair; repair %s; %d cells added, %d resized, %d moved, %d drivers over %.0f%% of their capacitance limit buffered, %d nets rerouted, %d routing violations, %d antenna rounds" \
+  [get_property [get_clocks clk_core] period] $setup_before $hold_before $repair_status $added $resized $moved [llength $loaded] [expr {100 * $loaded_fraction}] $rerouted [detailed_route_num_drvs] $rounds]

@@ -112,6 +112,7 @@ proc changes {before} {
 # repair_design took sg13g2_dlygate4sd3_1 as a fanout buffer (route-7's
 # first repair: 1.8 ns of slew and -1.17 ns of setup at sign-off), so they
 # are barred outside hold repair. setup_args and hold_args are passed on.
+# Returns whether the last slew pass completed.
 proc repair_routed_design {slew_margin cap_margin setup_args hold_args} {
   set delay_cells [get_lib_cells */sg13g2_dlygate4sd*]
   if {[llength $delay_cells] == 0} {
@@ -123,8 +124,22 @@ proc repair_routed_design {slew_margin cap_margin setup_args hold_args} {
   unset_dont_use $delay_cells
   repair_timing -hold {*}$hold_args
   set_dont_use $delay_cells
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # Route-8's late-change round 2 stopped here with RSZ-0074: a net that no
+  # step had changed had a global route, as read from round 1's guides, to 1
+  # of its 4 pins, and routing the nets again globally did not mend it. On
+  # that error this pass is left out and the caller is told; sign-off judges
+  # slew and capacitance as ever.
+  set status "completed"
+  if {[catch {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      unset_dont_use $delay_cells
+      error $message
+    }
+    puts "last slew pass stopped: $message"
+    set status "last slew pass stopped by RSZ-0074"
+  }
   unset_dont_use $delay_cells
+  return $status
 }
 
 # drivers whose extracted load exceeds this share of their capacitance limit

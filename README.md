@@ -7,7 +7,7 @@
 Both revisions pass the sign-off command. The design is **not signed off** in full, because the project's own floorplan check fails on local density and four other targets of the project's own are missed (below). Release 1.0 is **not declared**.
 
 - Base revision, 120 MHz: run route-8 is one uninterrupted `make -k signoff RECORD=--record` in a clean clone of commit f21a2ce, with an empty build folder and HOME. It gave SIGNOFF PASS for `signoff/sts.toml` in both modes, with 29 checks passed. `signoff run --release` on the same build passed with 30 checks, record among them (`runs/route_8.rst`).
-- Late change, 124.8 MHz: in the same make, round 1 ran and round 2 stopped on an OpenROAD error (RSZ-0074). `eco/round.tcl` now goes on past that error and says so (commit 45ed938). Round 2 and the late change's sign-off then ran in the same clone, with round 1's database kept: SIGNOFF PASS for `signoff/sts_eco.toml`, 30 checks, and `signoff run --release` with 31 checks, record among them (`runs/eco_route_8.rst`).
+- Late change, 124.8 MHz: in the same make, round 1 ran and round 2 stopped on an OpenROAD error (RSZ-0074). `eco/round.tcl` went on past that error and said so (commit 45ed938). That handling now sits in the shared repair procedure (`repair_routed_design` in `flow/scripts/reroute.tcl`) around its last slew pass alone, so the base's routed repair has it too, and that stage's inputs differ from route-8's. Round 2 and the late change's sign-off then ran in the same clone, with round 1's database kept: SIGNOFF PASS for `signoff/sts_eco.toml`, 30 checks, and `signoff run --release` with 31 checks, record among them (`runs/eco_route_8.rst`).
 
 The missed targets of the project's own stand in `signoff/pending` with their figures and causes: `clk_core` skew, local density (three attempts), the bank read reserve at 8.0128 ns, the macro-path margin at 8.3333 ns and the stricter antenna deck.
 
