@@ -58,7 +58,7 @@ Sign-off of the late change
      - 1.123 mm2
      - 1.123 mm2
 
-The project's count (``eco_route_8_count.txt``) gives 15 cells added, 0 removed, 2 moved and 4 resized against the base, 17 added or moved, where the sign-off command counts 16. The two counts were not reconciled cell by cell. Flops, macros, pins, pin order, outline and the 2,412 clock-tree cells are unchanged.
+The project's count (``eco_route_8_count.txt``) gives 15 cells added, 0 removed, 2 moved and 4 resized against the base, 17 added or moved, where the sign-off command counts 16. The two counts were compared cell by cell afterwards, from the instance lists that the sign-off command's frozen check wrote for the base and the ECO database in its run folder: it counts 14 cells added, and the project's count adds the antenna diode ``ANTENNA_322`` (``sg13g2_antennanp``), which the round's antenna repair placed. The other 14 added cells (13 buffers of the repair and one wire buffer), the 2 moved buffers (``wire26694`` and ``wire26695``, resized from buf_4 to buf_8 and moved) and the 4 resized cells are the same in both. Fill cells are left out of both counts. Flops, macros, pins, pin order, outline and the 2,412 clock-tree cells are unchanged.
 
 Own checks on the late change's database: the count passed, and scan shift passed through all eight chains. The floorplan check failed on local density alone (90 bins over 70%, worst 96.6%, as in the base).
 

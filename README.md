@@ -39,7 +39,7 @@ Figures are from route-8's base revision (commit f21a2ce, RTL of commit 7e14dd9)
 | Static IR drop | at most 3% | 0.20% | sign-off |
 | **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks; `--release` PASS, 31 checks | `runs/eco_route_8_signoff.txt`, `runs/eco_route_8_release.txt` |
 | Late change: setup and hold at 8.0128 ns | no negative slack | setup WNS +0.058 ns (slow), hold WNS +0.049 ns (fast) | sign-off |
-| Late change: disturbance | at most 1,500 cells added or moved | 16 (sign-off); 17 by the project's count (15 added, 2 moved, 4 resized) | `runs/eco_route_8_count.txt` |
+| Late change: disturbance | at most 1,500 cells added or moved | 16 (sign-off); 17 by the project's count (15 added, 2 moved, 4 resized), which also counts one antenna diode | `runs/eco_route_8_count.txt` |
 | Late change: frozen netlist, tree, pins, outline | unchanged | frozen and equiv pass; flops, macros, pins and 2,412 tree cells unchanged | sign-off, count |
 | Late change: power, workload at 124.8 MHz | reported | 82.4 mW | sign-off |
 | Late change: bank read paths / macro paths at 8.0128 ns | reported after each round | 0.298 ns, missed in banks 0, 1, 3 and 7; 29 macro paths under 0.35 ns, worst 0.058 ns | `runs/eco_route_8_final_8.0128.txt` |
