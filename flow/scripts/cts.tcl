@@ -218,7 +218,8 @@ foreach gate [$block getInsts] {
   }
 }
 
-# the registers that capture a bank's B_DOUT, through one buffer at most
+# the registers that capture a bank's B_DOUT, through one buffer at most,
+# in the order of their names
 proc capture_registers {macro} {
   set found {}
   foreach iterm [$macro getITerms] {
@@ -250,7 +251,14 @@ proc capture_registers {macro} {
       }
     }
   }
-  return [lsort -unique $found]
+  # Sorted by name: the handles are memory addresses, so an order of
+  # handles changed from run to run and, through ties in the ranking below,
+  # so did the leaf that B_CLK joins (run route-8, tree stage).
+  set by_name [dict create]
+  foreach inst $found {
+    dict set by_name [$inst getName] $inst
+  }
+  return [dict values [lsort -stride 2 -index 0 $by_name]]
 }
 
 proc clock_net {inst} {
@@ -336,7 +344,8 @@ foreach {macro clock_pin gate_net} $sram_pins {
     if {![dict size $counts]} {
       error "[$macro getName]: no capture register found on B_DOUT"
     }
-    set ranked [lsort -stride 2 -index 1 -integer -decreasing $counts]
+    # most capture registers first; leaves with as many, by name
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]]
     set best ""
     foreach {name count} $ranked {
       set net [$block findNet $name]
