@@ -453,7 +453,7 @@ The base revision of route-8 passes every check of the sign-off command. These t
 
 Three attempts have missed the density target. The third, route-8b, padded every cell by one site in global placement. It brought the count down to 30 bins with a worst bin of 82.2%, but its database failed the sign-off command's setup check by 0.171 ns, so route-8 is built without the padding.
 
-The clock-tree stage does not repeat from run to run. On the same placed database it gave route-7 and route-8 different trees (run record route-8, section The tree stage does not repeat). A rebuild by ``make`` therefore gives a tree of the same kind, but with other figures for skew, insertion delay and the slacks that depend on them.
+Up to commit c190c50 the clock-tree stage did not repeat from run to run: on the same placed database it gave route-7 and route-8 different trees. Each bank's ``B_CLK`` joins one of eight capture leaves that tie at four capture registers each, and the tie was broken in the order of memory addresses. From commit b74feb8 the leaves are ranked by name, and two runs of the stage on route-8's placed database gave the same bytes (run record route-8, section The tree stage does not repeat). Later stages were not tested for repeatability in the same way.
 
 The late-change revision of route-8 also passes every check of the sign-off command, with 30 checks at 8.0128 ns (run record late change on route-8). It misses the same targets of the project's own as the base, and its bank read paths keep 0.298 ns at 8.0128 ns.
 

@@ -8,7 +8,11 @@ What changed since route-7: the flow to routing is the same (every stage key up 
 The tree stage does not repeat
 ------------------------------
 
-The placed database of route-8 has the same bytes as route-7's, and the tree stage ran with the same script and thread count, but it gave other trees: 315 balance buffers in route-7, 340 in route-8, and 321 in a third run of the stage on route-8's placed database (CPUs 7 to 14, during route-8). The skew before balancing was 0.704, 0.713 and 0.703 ns, so the difference starts in the stock tree or in the global route that the stage times on. The cause was not found. Every later figure of route-8 differs from route-7's for that reason, and ``make`` rebuilds results of the same quality, not the same bytes.
+The placed database of route-8 has the same bytes as route-7's, and the tree stage ran with the same script and thread count, but it gave other trees: 315 balance buffers in route-7, 340 in route-8, and 321 in a third run of the stage on route-8's placed database (CPUs 7 to 14, during route-8). The skew before balancing was 0.704, 0.713 and 0.703 ns, so the difference starts in the stock tree or in the global route that the stage times on. Every later figure of route-8 differs from route-7's for that reason.
+
+Cause, found after route-8: the stock tree is the same on each run (two runs of the stage up to ``clock_tree_synthesis`` at 4 threads gave the same database bytes). Two full runs of the stage at 4 threads on route-8's placed database gave 340 and 323 balance buffers, and their databases after the legalization of the tree differed in one place only: bank 3's read clock, where the leaf buffers ``clkbuf_3_1__f`` and ``clkbuf_3_2__f`` of ``g_bank[3].u_bank.read_clk`` had traded places and loads. The step that joins each bank's ``B_CLK`` to the leaf with most of its capture registers took the registers in the order of their odb handles (``lsort -unique`` on handle strings, which are memory addresses), and every bank has eight leaves with four capture registers each, so the tie went to whichever leaf came first. The pick moves that leaf's buffer beside the SRAM pin, and the balancing then differs.
+
+Commit b74feb8 sorts the capture registers by name and breaks ties between leaves by net name. Two runs of the fixed stage at 4 threads on the same placed database gave byte-identical ``4_1_cts.odb`` (322 balance buffers, clk_core skew 0.704 to 0.173 ns). No other stage was tested for repeatability this way.
 
 Stages
 ------
