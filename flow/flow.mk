@@ -102,13 +102,33 @@ $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/keys/5_3_repair.key $(FLOW_DIR)/5_2_rout
 	  || { rm -f $@; tail -30 $(FLOW_DIR)/logs/5_3_repair.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/STATUS.txt
 
-$(eval $(call flow_stage,6_final,5_3_repair,final))
+# second pass on the first's database, from an extraction of it
+# (repair_routed.tcl)
+$(FLOW_DIR)/keys/5_4_extract.key: $(FLOW_DIR)/keys/5_3_repair.key FORCE
+	$(call write_key,$(FLOW_DIR)/keys/5_3_repair.key flow/scripts/extract.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/5_4_extract.spef: $(FLOW_DIR)/keys/5_4_extract.key $(FLOW_DIR)/5_3_repair.odb
+	EXTRACT_FROM=5_3_repair EXTRACT_STAGE=5_4_extract \
+	  $(OPENROAD) flow/scripts/extract.tcl > $(FLOW_DIR)/logs/5_4_extract.log 2>&1 \
+	  || { rm -f $@; tail -30 $(FLOW_DIR)/logs/5_4_extract.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/STATUS.txt
+
+$(FLOW_DIR)/keys/5_4_repair.key: $(FLOW_DIR)/keys/5_4_extract.key FORCE
+	$(call write_key,$(FLOW_DIR)/keys/5_4_extract.key flow/scripts/repair_routed.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/5_4_repair.odb: $(FLOW_DIR)/keys/5_4_repair.key $(FLOW_DIR)/5_3_repair.odb $(FLOW_DIR)/5_4_extract.spef
+	REPAIR_FROM=5_3_repair REPAIR_EXTRACT=5_4_extract REPAIR_STAGE=5_4_repair \
+	  $(OPENROAD) flow/scripts/repair_routed.tcl > $(FLOW_DIR)/logs/5_4_repair.log 2>&1 \
+	  || { rm -f $@; tail -30 $(FLOW_DIR)/logs/5_4_repair.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/STATUS.txt
+
+$(eval $(call flow_stage,6_final,5_4_repair,final))
 
 .PHONY: cts grt route repair final gds
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
-repair: $(FLOW_DIR)/5_3_repair.odb
+repair: $(FLOW_DIR)/5_4_repair.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # GDS: the stock stream-out of the final DEF, with the kit's cell and SRAM layouts

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/open.tcl
 set start [clock seconds]
 
-open_stage $::env(FLOW_DIR)/5_3_repair.odb 1
+open_stage $::env(FLOW_DIR)/5_4_repair.odb 1
 set block [ord::get_db_block]
 
 # fill
