@@ -85,42 +85,29 @@ $(eval $(call flow_stage,5_1_grt,4_cts,grt))
 $(eval $(call flow_stage,5_2_route,5_1_grt,route))
 
 # repair on the routed database, from parasitics extracted in a process of
-# its own
-$(FLOW_DIR)/keys/5_3_extract.key: $(FLOW_DIR)/keys/5_2_route.key FORCE
-	$(call write_key,$(FLOW_DIR)/keys/5_2_route.key flow/scripts/extract.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
+# its own, in two passes (flow/scripts/repair_routed.tcl): extraction stage,
+# repair stage, database they start from
+define routed_pass
+$(FLOW_DIR)/keys/$(1).key: $(FLOW_DIR)/keys/$(3).key FORCE
+	$$(call write_key,$(FLOW_DIR)/keys/$(3).key flow/scripts/extract.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
 
-$(FLOW_DIR)/5_3_extract.spef: $(FLOW_DIR)/keys/5_3_extract.key $(FLOW_DIR)/5_2_route.odb
-	$(OPENROAD) flow/scripts/extract.tcl > $(FLOW_DIR)/logs/5_3_extract.log 2>&1 \
-	  || { rm -f $@; tail -30 $(FLOW_DIR)/logs/5_3_extract.log; exit 1; }
+$(FLOW_DIR)/$(1).spef: $(FLOW_DIR)/keys/$(1).key $(FLOW_DIR)/$(3).odb
+	EXTRACT_FROM=$(3) EXTRACT_STAGE=$(1) $(OPENROAD) flow/scripts/extract.tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { rm -f $$@; tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	@tail -1 $(FLOW_DIR)/STATUS.txt
 
-$(FLOW_DIR)/keys/5_3_repair.key: $(FLOW_DIR)/keys/5_3_extract.key FORCE
-	$(call write_key,$(FLOW_DIR)/keys/5_3_extract.key flow/scripts/repair_routed.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/keys/$(2).key: $(FLOW_DIR)/keys/$(1).key FORCE
+	$$(call write_key,$(FLOW_DIR)/keys/$(1).key flow/scripts/repair_routed.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
 
-$(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/keys/5_3_repair.key $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_extract.spef
-	$(OPENROAD) flow/scripts/repair_routed.tcl > $(FLOW_DIR)/logs/5_3_repair.log 2>&1 \
-	  || { rm -f $@; tail -30 $(FLOW_DIR)/logs/5_3_repair.log; exit 1; }
+$(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/keys/$(2).key $(FLOW_DIR)/$(3).odb $(FLOW_DIR)/$(1).spef
+	REPAIR_FROM=$(3) REPAIR_EXTRACT=$(1) REPAIR_STAGE=$(2) \
+	  $(OPENROAD) flow/scripts/repair_routed.tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+	  || { rm -f $$@; tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 	@tail -1 $(FLOW_DIR)/STATUS.txt
+endef
 
-# second pass on the first's database, from an extraction of it
-# (repair_routed.tcl)
-$(FLOW_DIR)/keys/5_4_extract.key: $(FLOW_DIR)/keys/5_3_repair.key FORCE
-	$(call write_key,$(FLOW_DIR)/keys/5_3_repair.key flow/scripts/extract.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
-
-$(FLOW_DIR)/5_4_extract.spef: $(FLOW_DIR)/keys/5_4_extract.key $(FLOW_DIR)/5_3_repair.odb
-	EXTRACT_FROM=5_3_repair EXTRACT_STAGE=5_4_extract \
-	  $(OPENROAD) flow/scripts/extract.tcl > $(FLOW_DIR)/logs/5_4_extract.log 2>&1 \
-	  || { rm -f $@; tail -30 $(FLOW_DIR)/logs/5_4_extract.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/STATUS.txt
-
-$(FLOW_DIR)/keys/5_4_repair.key: $(FLOW_DIR)/keys/5_4_extract.key FORCE
-	$(call write_key,$(FLOW_DIR)/keys/5_4_extract.key flow/scripts/repair_routed.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
-
-$(FLOW_DIR)/5_4_repair.odb: $(FLOW_DIR)/keys/5_4_repair.key $(FLOW_DIR)/5_3_repair.odb $(FLOW_DIR)/5_4_extract.spef
-	REPAIR_FROM=5_3_repair REPAIR_EXTRACT=5_4_extract REPAIR_STAGE=5_4_repair \
-	  $(OPENROAD) flow/scripts/repair_routed.tcl > $(FLOW_DIR)/logs/5_4_repair.log 2>&1 \
-	  || { rm -f $@; tail -30 $(FLOW_DIR)/logs/5_4_repair.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/STATUS.txt
+$(eval $(call routed_pass,5_3_extract,5_3_repair,5_2_route))
+$(eval $(call routed_pass,5_4_extract,5_4_repair,5_3_repair))
 
 $(eval $(call flow_stage,6_final,5_4_repair,final))
 
