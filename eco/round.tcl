@@ -69,7 +69,9 @@ set weak {}
 if {[info exists ::env(ECO_WEAK_SLEW)] && $::env(ECO_WEAK_SLEW) ne ""} {
   set weak [buffer_weak_drivers $eco_setup_margin $::env(ECO_WEAK_SLEW) $weak_buffer]
 }
-# loaded drivers ahead of the repair, as in the base's routed repair
+# loaded drivers ahead of the repair, as in the base's routed repair; the
+# nets whose pins this changes keep their annotation from the sign-off
+# parasitics, so the repair times them on stale capacitance
 set loaded [buffer_loaded_drivers [dict get $spefs slow] slow $loaded_fraction $loaded_buffer]
 set repair_status [repair_routed_design $slew_margin $cap_margin \
   [list -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap] \

@@ -163,6 +163,31 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 1.131 mm2
      - 55.6%
 
+   * - route-9
+     - c190c50 (clean clone, make -k signoff)
+     - GDS; sign-off stopped at the first failing check, SIGNOFF FAIL on electrical
+     - 2370 x 1975
+     - not read
+     - not read
+     - not read
+     - passes (slack passed)
+     - 0
+     - 0 router markers; DRC not reached
+     - not read
+     - not read
+   * - route-9b
+     - b74feb8 (clean clone, make -k signoff)
+     - GDS; sign-off stopped at the first failing check, SIGNOFF FAIL on slack (hold -0.186 ns at slow, 2 endpoints)
+     - 2370 x 1975
+     - not read
+     - not read
+     - not read
+     - -0.186 ns at slow (sign-off)
+     - 0
+     - 0 router markers; DRC not reached
+     - not read
+     - not read
+
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
 .. list-table::
@@ -186,7 +211,7 @@ Synthesis of both sizes, standard cells without the synthesis buffers and ties t
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
 
 Last RTL changes before freeze
 ------------------------------

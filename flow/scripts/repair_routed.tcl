@@ -33,9 +33,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-# Loaded drivers are buffered ahead of the repair, so that its hold pass
-# sees the faster edges: buffered after it, in route-9, a register that fed
-# an SRAM data pin through 189 fF missed hold there by 0.186 ns at slow.
+# Loaded drivers are buffered ahead of the repair. The repair still times
+# a driver's net whose pins this changed on that net's annotation from the
+# extraction, so its hold pass may not see the buffer's faster edge: in
+# route-9b a register that fed an SRAM data pin through 189 fF, buffered
+# after the hold pass, missed hold there by 0.186 ns at slow. The second
+# pass, on a new extraction, times such paths again.
 set loaded [buffer_loaded_drivers $::env(FLOW_DIR)/${extract}_slow.spef slow $loaded_fraction $loaded_buffer]
 set repair_status [repair_routed_design $slew_margin $cap_margin \
   [list -setup_margin $routed_setup_margin -repair_tns 100] \
