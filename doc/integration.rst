@@ -3,7 +3,7 @@ STS estimator integration
 
 The STS estimator (``sts``) is delivered to the chip as a hard block on IHP SG13G2. It is a flat layout of standard cells and twelve SRAMs in a rectangular die of 2,370 x 1,975 um, with its pins on the north, west and east edges and its supply pins on TopMetal1. Its function, ports and registers are given in the STS estimator specification and the STS estimator interface. Two revisions are delivered with the same outline, pins, macro placement and clock tree: the base revision with ``clk_core`` at 120 MHz, and the late-change revision at 124.8 MHz (partition hand-off sheet, Late change).
 
-Figures taken from a layout name their run. Run route-8 is ``make -k signoff`` in a clean clone of commit f21a2ce, on the RTL of commit 7e14dd9 (run record route-8). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and ``signoff run --release`` on the same build passed with 30 checks. What is still open is listed under Open items.
+Figures taken from a layout name their run. Run route-11 is ``make -k signoff`` in a clean clone of commit 6c8cdd5, on the RTL of commit 7e14dd9 (run record route-11). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and its late-change revision SIGNOFF PASS with 30 checks at 8.0128 ns, from the same make. ``signoff run --release`` on the same build passed on both, with 30 and 31 checks, and release 1.0 is declared at that commit. What is still open is listed under Open items.
 
 Outline
 -------
@@ -20,7 +20,7 @@ Outline
    * - Macros
      - 12 SRAMs, 1.383 mm2
    * - Standard-cell utilization
-     - 55.5% of the core, macros counted (route-8)
+     - 55.5% of the core, macros counted (route-11)
 
 The outline was fixed at RTL freeze and is held by the locked limits (die area and aspect ratio). It does not change in the late-change revision.
 
@@ -116,47 +116,47 @@ The clock tree was built once, at the late change's period, and is frozen in the
    * - ``clk_core``
      - slow
      - 5,952
-     - 2.565
-     - 3.077
-     - 2.665
-     - 0.512
+     - 2.547
+     - 2.811
+     - 2.650
+     - 0.264
    * - ``clk_core``
      - fast
      - 5,952
-     - 1.119
-     - 1.413
-     - 1.162
-     - 0.294
+     - 1.108
+     - 1.219
+     - 1.154
+     - 0.111
    * - ``clk_sample``
      - slow
      - 490
-     - 2.676
-     - 3.015
-     - 2.822
-     - 0.339
+     - 2.462
+     - 3.034
+     - 2.735
+     - 0.572
    * - ``clk_sample``
      - fast
      - 490
-     - 1.192
-     - 1.441
-     - 1.244
-     - 0.249
+     - 1.116
+     - 1.398
+     - 1.188
+     - 0.282
    * - ``clk_reg``
      - slow
      - 80
-     - 0.836
-     - 0.900
-     - 0.888
-     - 0.065
+     - 0.840
+     - 0.908
+     - 0.893
+     - 0.067
    * - ``clk_reg``
      - fast
      - 80
      - 0.366
      - 0.394
-     - 0.386
+     - 0.387
      - 0.028
 
-These figures are from the project's clock report of route-8 on its final database. Its parasitics are extracted as the sign-off command extracts them, with the kit's cut resistances and the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. With the SRAM clock pins counted, the skews are unchanged (0.512 ns for ``clk_core`` and 0.339 ns for ``clk_sample`` at the slow corner). The sign-off command's clock check passes, with a clock-pin slew of 66.8 ps at the typical corner. The ``clk_core`` skew is over the project's own target of 0.35 ns and is listed under Open items. The ``clk_sample`` skew meets it.
+These figures are from the project's clock report of route-11 on its final database. Its parasitics are extracted as the sign-off command extracts them, with the kit's cut resistances and the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. With the SRAM clock pins counted, the skews are unchanged (0.264 ns for ``clk_core`` and 0.572 ns for ``clk_sample`` at the slow corner). The sign-off command's clock check passes, with a clock-pin slew of 75.3 ps at the typical corner. The ``clk_sample`` skew is over the project's own target of 0.35 ns and is listed under Open items. The ``clk_core`` skew meets it.
 
 Crossings
 ---------
@@ -278,7 +278,7 @@ A budget is the delay outside the block, counted from the mean clock arrival at 
 
 The budgets of the four interfaces are those of the partition hand-off sheet, section Targets, and do not change with the late change. The scan budgets of the functional mode are the block's own, because the chains are idle in that mode and ``scan_en`` and ``scan_mode`` are held at 0. In the shift mode each port has 10 ns on input and output against the clock of its domain, and ``scan_en`` and ``scan_mode`` have 10 ns against all three clocks.
 
-The chip times its side of each port path against the block's mean register arrival. The figures that the sign-off command used for route-8 are:
+The chip times its side of each port path against the block's mean register arrival. The figures that the sign-off command used for route-11 are:
 
 .. list-table::
    :header-rows: 1
@@ -288,24 +288,24 @@ The chip times its side of each port path against the block's mean register arri
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.538
-     - 1.616
-     - 1.107
+     - 2.524
+     - 1.605
+     - 1.099
    * - ``clk_sample``
-     - 2.688
-     - 1.713
-     - 1.185
+     - 2.605
+     - 1.647
+     - 1.132
    * - ``clk_reg``
-     - 0.845
-     - 0.543
-     - 0.367
+     - 0.851
+     - 0.546
+     - 0.369
 
-In the functional mode the sign-off command holds the registers on port paths to within 0.5 ns of this mean (0.75 ns on ``clk_reg``), and in the shift mode to within 1.2 ns. In route-8 they lie within 0.205 ns of it in every mode and corner. At the slow corner of the functional mode the farthest register is 0.184 ns from the mean on ``clk_sample`` and 0.085 ns on ``clk_core``.
+In the functional mode the sign-off command holds the registers on port paths to within 0.5 ns of this mean (0.75 ns on ``clk_reg``), and in the shift mode to within 1.2 ns. In route-11 they lie within 0.200 ns of it in every mode and corner. At the slow corner of the functional mode the farthest register is 0.200 ns from the mean on ``clk_sample`` and 0.099 ns on ``clk_core``.
 
 Power
 -----
 
-The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block. The supply pins are the TopMetal1 straps, which run the full height of the die. The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4. The script's output for route-8's final database has the same rows, compared line by line.
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block. The supply pins are the TopMetal1 straps, which run the full height of the die. The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4. The script's output for route-11's final database has the same rows, compared line by line.
 
 ===  ======  =========  ======  ==========  ==========  ============  ===========  ===============
 Net  Use     Layer      Straps  Width (um)  Pitch (um)  First x (um)  Last x (um)  y (um)
@@ -344,7 +344,7 @@ VSS  ground  TopMetal1  31      2.20        75.60       31.36         2299.36   
 
 Signals are routed on Metal2 to Metal5 and clock nets on Metal4 and Metal5. Metal1 carries only the rails and cell pins, and TopMetal1 only the supply straps.
 
-The locked limit on static IR drop is 3% on each rail, with the block fed at its TopMetal1 pins. Because the drops of the chip's grid and the block's grid add, the chip's drop down to these pins comes on top of the block's. The partition hand-off sheet gives the block the whole 3% and names no chip-wide figure to share. In route-8 the block takes 2.41 mV (0.20%) on ``VDD`` and 2.02 mV (0.17%) on ``VSS`` at 79.85 mW, the power of the testbench workload at 120 MHz, with the supply at 1.20 V. On the figure of route-8, a chip that holds each cell to 3% in all can take up to 2.79% on its own grid down to the block's pins.
+The locked limit on static IR drop is 3% on each rail, with the block fed at its TopMetal1 pins. Because the drops of the chip's grid and the block's grid add, the chip's drop down to these pins comes on top of the block's. The partition hand-off sheet gives the block the whole 3% and names no chip-wide figure to share. In route-11 the block takes 2.34 mV (0.195%) on ``VDD`` and 1.96 mV (0.163%) on ``VSS`` at 79.51 mW, the power of the testbench workload at 120 MHz, with the supply at 1.20 V. On the figure of route-11, a chip that holds each cell to 3% in all can take up to 2.80% on its own grid down to the block's pins.
 
 Keep-outs
 ---------
@@ -358,7 +358,7 @@ Inside the block, standard cells are kept 40 um from each SRAM by removing the r
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, on one of eight chains. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-8.
+Every flip-flop is a scan flip-flop, on one of eight chains. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-11.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +386,7 @@ Every flip-flop is a scan flip-flop, on one of eight chains. No chain changes cl
 
 In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at 25 MHz (40 ns). ``scan_en`` is also the test enable of the clock gates, which are open while the chains shift. ``scan_mode`` bypasses the reset synchronizers. No chain ends on the first stage of a synchronizer. A chip that joins chains of different domains must add a lockup element between them. In functional operation both controls must be held at 0.
 
-Capture at the shift frequency is not a mode of its own. Its data paths are timed in the functional mode at a shorter period, and with ``scan_mode`` at 1 the reset pins are timed in the shift mode. A shift pattern through all eight chains of the final netlist passes in route-8 (``make scan-shift``).
+Capture at the shift frequency is not a mode of its own. Its data paths are timed in the functional mode at a shorter period, and with ``scan_mode`` at 1 the reset pins are timed in the shift mode. A shift pattern through all eight chains of the final netlist passes in route-11 (``make scan-shift``).
 
 The SRAMs' BIST ports are tied off inside the block, and no SRAM test port reaches the pins. All SRAMs can be read through the debug registers (STS estimator interface, section Debug reads).
 
@@ -427,40 +427,42 @@ The views carry the timing of the database they are built from.
 Open items
 ----------
 
-The base revision of route-8 passes every check of the sign-off command. These targets of the project's own are missed there:
+The base revision of route-11 passes every check of the sign-off command. These targets of the project's own are missed there:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (route-8)
+     - Figure (route-11)
      - Target
-   * - ``clk_core`` skew, registers and SRAMs, slow corner (clock report)
-     - 0.512 ns (``clk_sample`` meets the target at 0.339 ns)
+   * - ``clk_sample`` skew, registers and SRAMs, slow corner (clock report)
+     - 0.572 ns (``clk_core`` meets the target at 0.264 ns)
      - 0.35 ns
    * - bank read paths at 8.0128 ns (routed report)
-     - 0.324 ns of slack, in banks 0, 1, 3 and 7
+     - 0.319 ns of slack, under the reserve in banks 0, 1, 2, 3, 5 and 7
      - 0.35 ns reserve
    * - macro paths at 8.3333 ns (routed report)
-     - 1 of 1,130 paths, 0.323 ns from the refine SRAM's ``A_DOUT[0]`` to ``u_refine.next_word[0]``
+     - 1 of 1,130 paths, 0.337 ns from the refine SRAM's ``A_DOUT[30]`` to ``u_refine.next_word[30]``
      - 0.35 ns of slack
    * - local standard-cell density, 50 um bins
-     - 90 of 1,243 bins over, worst 96.6% at the north register-port band
+     - 92 of 1,243 bins over, worst 96.6% at the north register-port band
      - 70%
    * - the kit's stricter antenna deck
-     - 6 places over a ratio of 200, 3 of them over 220, worst 239.2
+     - 6 places over a ratio of 200, 3 of them over 220, worst 238.3
      - 200, with up to 220 allowed to stand
 
-Three attempts have missed the density target. The third, route-8b, padded every cell by one site in global placement. It brought the count down to 30 bins with a worst bin of 82.2%, but its database failed the sign-off command's setup check by 0.171 ns, so route-8 is built without the padding.
+Three attempts have missed the density target. The third, route-8b, padded every cell by one site in global placement. It brought the count down to 30 bins with a worst bin of 82.2%, but its database failed the sign-off command's setup check by 0.171 ns, so the flow is built without the padding.
 
-Up to commit c190c50 the clock-tree stage did not repeat from run to run: on the same placed database it gave route-7 and route-8 different trees. Each bank's ``B_CLK`` joins one of eight capture leaves that tie at four capture registers each, and the tie was broken in the order of memory addresses. From commit b74feb8 the leaves are ranked by name, and two runs of the stage on route-8's placed database gave the same bytes (run record route-8, section The tree stage does not repeat). Later stages were not tested for repeatability in the same way.
+The skew targets are met by one clock and missed by the other from run to run: route-8 gave 0.512 ns on ``clk_core`` and 0.339 ns on ``clk_sample``, route-11 0.264 and 0.572 ns, from trees that the tree stage had balanced to about 0.17 ns on global-route parasitics. The spread comes after the tree stage, in routing and the routed repair.
 
-The late-change revision of route-8 also passes every check of the sign-off command, with 30 checks at 8.0128 ns (run record late change on route-8). It misses the same targets of the project's own as the base, and its bank read paths keep 0.298 ns at 8.0128 ns.
+Up to commit c190c50 the clock-tree stage did not repeat from run to run. Each bank's ``B_CLK`` joins one of eight capture leaves that tie at four capture registers each, and the tie was broken in the order of memory addresses. From commit b74feb8 the leaves are ranked by name. Route-11 and a second clean run beside it (route-11b, the same flow with a third routed pass) gave the same bytes for the globally and the detailed-routed databases at 8 threads (run record route-11, section Repeatability).
+
+The late-change revision of route-11 also passes every check of the sign-off command (run record late change on route-11). It misses the same targets of the project's own as the base; its bank read paths keep 0.319 ns at 8.0128 ns, and 33 of its macro paths are under 0.35 ns there, the worst at 0.054 ns.
 
 Pin positions
 -------------
 
-The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4 and is given unchanged. The script's output for route-8's final database has the same rows, compared line by line. It lists the pins of each edge in order of position, north from west to east, west and east from south to north. The script reads the database named by ``ODB`` (default ``$FLOW_DIR/6_final.odb``) and writes the table to ``$FLOW_DIR/reports/pins.rst``.
+The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4 and is given unchanged. The script's output for route-11's final database has the same rows, compared line by line. It lists the pins of each edge in order of position, north from west to east, west and east from south to north. The script reads the database named by ``ODB`` (default ``$FLOW_DIR/6_final.odb``) and writes the table to ``$FLOW_DIR/reports/pins.rst``.
 
 =============  =========  =====  ======  =======  =======
 Pin            Direction  Edge   Layer   x (um)   y (um)

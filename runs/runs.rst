@@ -138,7 +138,7 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - not run
      - not read
      - not read
-   * - route-8 (release)
+   * - route-8
      - f21a2ce (clean clone, one uninterrupted make -k signoff)
      - GDS and sign-off, SIGNOFF PASS, --release PASS; late change SIGNOFF PASS and --release PASS at 45ed938
      - 2370 x 1975
@@ -188,6 +188,43 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - not read
      - not read
 
+   * - route-10
+     - a9e71c9 (clean clone, make -k signoff)
+     - ended by a machine stop in its first routed pass
+     - 2370 x 1975
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - route-11 (release)
+     - 6c8cdd5 (clean clone, one uninterrupted make -k signoff)
+     - GDS and sign-off, SIGNOFF PASS, --release PASS; late change in the same make SIGNOFF PASS, --release PASS (release 1.0)
+     - 2370 x 1975
+     - +0.337 ns (sign-off, extracted)
+     - 0
+     - see the late change's record
+     - +0.050 ns, passes at every corner (sign-off)
+     - 0
+     - 0 router markers; KLayout main rules clean
+     - 1.124 mm2
+     - 55.5%
+   * - route-11b
+     - c4ed30e, 6c8cdd5 with a third routed pass (side branch, not merged)
+     - GDS; sign-off stopped after route-11's had passed, every check through gatesim passed
+     - 2370 x 1975
+     - not read
+     - not read
+     - +0.017 ns before its third pass (flow extraction)
+     - +0.050 ns before its third pass (flow extraction)
+     - 0
+     - 0 router markers; DRC not reached
+     - not read
+     - not read
+
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
 .. list-table::
@@ -211,7 +248,7 @@ Synthesis of both sizes, standard cells without the synthesis buffers and ties t
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, that of route-11 and route-11b in ``route_11.rst`` and ``eco_route_11.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
 
 Last RTL changes before freeze
 ------------------------------

@@ -1,34 +1,34 @@
 name,figure,value
 sts,bench_segment_cycles,31614
 sts,bench_turnaround_cycles,50
-sts,cell_area_um2,1.12311e+06
+sts,cell_area_um2,1.12363e+06
 sts,core_area_um2,4.51852e+06
 sts,die_area_um2,4.68075e+06
 sts,die_aspect,1.2
-sts,excepted_endpoints,7828
+sts,excepted_endpoints,7822
 sts,exceptions,32
-sts,hold_slack_ns,0.047592
+sts,hold_slack_ns,0.050258
 sts,max_delays_ns,81.3461
 sts,period_ns,8.3333
-sts,power_mw,79.8481
-sts,setup_slack_ns,0.32328
+sts,power_mw,79.5061
+sts,setup_slack_ns,0.337382
 sts,synth_cells,121224
-sts,timed_endpoints,34749
-sts,wire_length_um,4.42766e+06
+sts,timed_endpoints,34746
+sts,wire_length_um,4.42804e+06
 sts_eco,bench_segment_cycles,31614
 sts_eco,bench_turnaround_cycles,50
-sts_eco,cell_area_um2,1.1234e+06
-sts_eco,cells_added_or_moved,16
+sts_eco,cell_area_um2,1.12386e+06
+sts_eco,cells_added_or_moved,13
 sts_eco,core_area_um2,4.51852e+06
 sts_eco,die_area_um2,4.68075e+06
 sts_eco,die_aspect,1.2
-sts_eco,excepted_endpoints,7828
+sts_eco,excepted_endpoints,7822
 sts_eco,exceptions,32
-sts_eco,hold_slack_ns,0.048721
+sts_eco,hold_slack_ns,0.050258
 sts_eco,max_delays_ns,73.0128
 sts_eco,period_ns,8.0128
-sts_eco,power_mw,82.4331
-sts_eco,setup_slack_ns,0.057641
+sts_eco,power_mw,82.0493
+sts_eco,setup_slack_ns,0.054184
 sts_eco,synth_cells,121224
-sts_eco,timed_endpoints,34749
-sts_eco,wire_length_um,4.43079e+06
+sts_eco,timed_endpoints,34746
+sts_eco,wire_length_um,4.42827e+06
