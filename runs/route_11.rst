@@ -68,3 +68,4 @@ Own checks and reports
 - Routed report at 8.3333 ns: bank reads keep 0.639 ns; 1 of 1,130 macro paths is under 0.35 ns (0.337 ns, the refine SRAM's ``A_DOUT[30]`` to ``u_refine.next_word[30]``); clk_core setup WNS +0.337 ns with the test controls free and held at 0.
 - Routed report at 8.0128 ns: bank reads keep 0.319 ns; banks 0, 1, 2, 3, 5 and 7 are under 0.35 ns, each with about 0.14 ns of wire behind its ``B_DOUT`` pins; 35 macro paths under 0.35 ns, worst +0.017 ns; clk_core setup WNS +0.017 ns with the test controls free and held at 0. SRAM input hold +0.154 ns at slow and +0.050 ns at fast, with 950 delay cells.
 - The kit's stricter antenna deck (``signoff help closing``) on route-11's GDS, 19 minutes: 12 Ant.b gate shapes at 6 places, two shapes about 2 um apart at each, none with a diode. Cumulative ratios 203.7 to 238.3 against 200; 3 places over 220: (2126, 97) um at 238.3, (2126, 1880) um at 221.6 and (1122, 1036) um at 220.1. All six places lie inside SRAM layouts (the CIR SRAMs of rows 0 and 1, and banks 1, 4, 6 and 7, found afterwards by the instance under each point in the final database): they are SRAM input gates on nets that end at SRAM pins, whose LEF gives no antenna area, as in route-6 and route-7. No diode is placed for them; the item stays on the pending list.
+- An attempt to let the flow's own antenna check find these nets, run afterwards on route-11's final database (scratch folder, not part of the flow): ``check_antennas`` after giving every SRAM signal input a gate area through ``createDefaultAntennaModel`` and ``addGateAreaEntry``. With 0.2 um2 on each input (the two flagged gate shapes of one place measure 0.128 and 0.073 um2) it found 0 violations; with 0.01 um2 it found 1,153 nets. OpenROAD credits the driver's diffusion area under the technology LEF's cumulative diffusion rule (the limit rises from 200 to 3,200 above 0.16 um2 of diffusion), which the stricter deck withholds where only a higher metal joins the driver. Gate areas on the SRAM pins therefore do not steer the flow's antenna repair to these six nets; a fix needs the nets named from the deck's markers, which was not done. The SRAM pins nearest each place in x are ``A_ADDR[6]`` of both CIR SRAMs, ``B_ADDR[8]`` of bank 1, ``A_DIN[0]`` of banks 4 and 6 and ``B_ADDR[5]`` of bank 7; the markers lie about 40 um inside the SRAMs, and no net was traced through the SRAM layout to confirm them.
