@@ -3,7 +3,7 @@ STS estimator integration
 
 The STS estimator (``sts``) is delivered to the chip as a hard block on IHP SG13G2. It is a flat layout of standard cells and twelve SRAMs in a rectangular die of 2,370 x 1,975 um, with its pins on the north, west and east edges and its supply pins on TopMetal1. Its function, ports and registers are given in the STS estimator specification and the STS estimator interface. Two revisions are delivered with the same outline, pins, macro placement and clock tree: the base revision with ``clk_core`` at 120 MHz, and the late-change revision at 124.8 MHz (partition hand-off sheet, Late change).
 
-Figures taken from a layout name their run. Run route-11 is ``make -k signoff`` in a clean clone of commit 6c8cdd5, on the RTL of commit 7e14dd9 (run record route-11). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and its late-change revision SIGNOFF PASS with 30 checks at 8.0128 ns, from the same make. ``signoff run --release`` on the same build passed on both, with 30 and 31 checks, and release 1.0 is declared at that commit. What is still open is listed under Open items.
+Figures taken from a layout name their run. Run route-11 is ``make -k signoff`` in a clean clone of commit 6c8cdd5, on the RTL of commit 7e14dd9 (run record route-11). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and its late-change revision SIGNOFF PASS with 30 checks at 8.0128 ns, from the same make. ``signoff run --release`` on the same build passed on both, with 30 and 31 checks, and release 1.0 is declared at that commit. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220). They are listed under Open items.
 
 Outline
 -------

@@ -236,15 +236,17 @@ Synthesis of both sizes, standard cells without the synthesis buffers and ties t
      - Clock gates
      - Area
    * - 2
-     - 56,057
+     - 58,466
      - 6,522
      - 28
-     - 0.798 mm2
+     - 0.817 mm2
    * - 3
      - 79,382
      - 8,609
      - 31
      - 1.073 mm2
+
+The ``ROWS = 2`` row is the floorplan stage's log of the frozen RTL (commit 7e14dd9, route-11). Until release 1.0 this row gave 56,057 cells and 0.798 mm2, from the RTL of commit f08144c, ahead of the freeze. The ``ROWS = 3`` row was synthesized only from that earlier RTL.
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 

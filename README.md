@@ -48,7 +48,17 @@ Figures are from route-11 (commit 6c8cdd5, RTL of commit 7e14dd9), base revision
 
 Release 1.0 is declared at commit 6c8cdd5. Run route-11 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8` in a clean clone of that commit, with an empty build folder and HOME, on 8 threads (about 3 hours 15 minutes). It built both revisions to GDS, gave SIGNOFF PASS for `signoff/sts.toml` (29 checks) and for `signoff/sts_eco.toml` (30 checks), ran the project's own checks on both (all passed but local density), and built and read back the views of both. `signoff run --release` then passed in the same clone on both configurations: 30 checks for the base and 31 for the late change, record among them (`runs/route_11_release.txt`, `runs/eco_route_11_release.txt`). The release's figures are those of the table above.
 
-What the release does not meet is listed in `signoff/pending` and under Targets and results: the `clk_sample` skew, local density, the bank read reserve at 8.0128 ns, the macro-path margin at 8.3333 ns and the stricter antenna deck, all targets of the project's own that the sign-off command does not judge. The later commits change only records and documents: `runs/`, this README, `doc/integration.rst` and the reasons in `signoff/pending`.
+Release 1.0 is not signed off as the requirements define it (Verification and sign-off): the sign-off command passed on both revisions, but the project's own checks did not all pass, and the misses had not had three attempts at their cause. These own checks failed on route-11:
+
+| Own check | Target | Route-11 |
+|---|---|---|
+| Floorplan check, local density (`make -k signoff` ends with its error, both revisions) | at most 70% in every 50 um bin | 92 of 1,243 bins over, worst 96.6% |
+| Clock report, `clk_sample` skew at slow | at most 0.35 ns | 0.572 ns |
+| Routed report, macro paths at 8.3333 ns | at least 0.35 ns of setup slack | 1 of 1,130 paths at 0.337 ns |
+| Routed report, bank reads at 8.0128 ns | 0.35 ns (a bar of the project's, not the specification's) | 0.319 ns |
+| Stricter antenna deck on the base GDS | no place over 200, up to 220 may stand | 6 places over 200, 3 over 220, worst 238.3 |
+
+These items stand in `signoff/pending` and under Targets and results. The later commits of release 1.0 change only records and documents: `runs/`, this README, `doc/integration.rst` and the reasons in `signoff/pending`.
 
 ## Clock tree and closure
 
