@@ -49,8 +49,8 @@ test ci: model-test mutants flow-ci early check-floorplan xcheck eco-validate
 # with -k so that every part runs, and with RECORD=--record to renew
 # runs/signoff.csv
 RECORD ?=
-.PHONY: signoff-run check-final final-reports eco-signoff-run eco-checks eco-views
-signoff: signoff-run scan-shift xcheck check-final final-reports views check-views eco-signoff-run eco-checks eco-views
+.PHONY: signoff-run check-tree check-final final-reports eco-signoff-run eco-checks eco-views
+signoff: signoff-run scan-shift xcheck check-tree check-final final-reports views check-views eco-signoff-run eco-checks eco-views
 
 signoff-run: gds
 	$(SIGNOFF) run signoff/sts.toml $(RECORD) --out build/signoff/sts
@@ -68,10 +68,13 @@ eco-checks: eco-count
 	  flow/scripts/report_clocks.tcl > $(ECO_DIR)/logs/report_clocks.log 2>&1
 	@tail -2 $(ECO_DIR)/STATUS.txt
 	$(PYTHON) flow/check/scan_shift.py --odb $(ECO_DIR)/6_final.odb --out build/scan_shift_eco
-	$(PYTHON) flow/check/check_floorplan.py --final $(ECO_DIR)/6_final.odb
+	$(PYTHON) flow/check/check_floorplan.py $(ECO_DIR)/6_final.odb
+
+check-tree: $(FLOW_DIR)/4_cts.odb
+	$(PYTHON) flow/check/check_floorplan.py $(FLOW_DIR)/4_cts.odb
 
 check-final: $(FLOW_DIR)/6_final.odb
-	$(PYTHON) flow/check/check_floorplan.py --final $(FLOW_DIR)/6_final.odb
+	$(PYTHON) flow/check/check_floorplan.py $(FLOW_DIR)/6_final.odb
 
 final-reports: $(FLOW_DIR)/6_final.odb flow/scripts/report_clocks.tcl flow/scripts/report_final.tcl flow/scripts/parasitics.tcl flow/scripts/spef.tcl
 	STAGE=6_final $(OPENROAD) flow/scripts/report_clocks.tcl > $(FLOW_DIR)/logs/report_clocks.log 2>&1
@@ -86,5 +89,9 @@ clean:
 	rm -rf build/flow build/eco build/signoff
 
 # hand-off views of the late change's revision
+# A sub-make does not inherit make -o, so it is told that the revision's
+# database and GDS, which eco-gds has brought up to date, are old: it then
+# never rebuilds the base flow beneath them.
 eco-views: eco-gds
-	$(MAKE) --no-print-directory views check-views VIEW_REV=$(ECO_DIR)
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds \
+	  views check-views VIEW_REV=$(ECO_DIR)

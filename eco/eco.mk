@@ -32,7 +32,7 @@ ECO_ROUND_1 := $(ECO_DIR)/round_1
 ECO_EXTRACT_1 := $(ECO_DIR)/extract_1
 
 ECO_ROUND := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl
-ECO_ROUND_INPUTS := eco/round.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl $(FLOW_COMMON)
+ECO_ROUND_INPUTS := eco/round.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl flow/scripts/diodes.tcl $(FLOW_COMMON)
 
 $(ECO_ROUND_1)/6_final.odb: $(FLOW_DIR)/6_final.odb $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef \
 	  $(ECO_ROUND_INPUTS)

@@ -1,5 +1,6 @@
 source [file normalize [file dirname [info script]]/../flow/scripts/open.tcl]
 source [file normalize [file dirname [info script]]/../flow/scripts/reroute.tcl]
+source [file normalize [file dirname [info script]]/../flow/scripts/diodes.tcl]
 set start [clock seconds]
 
 # Late change, one round: slew, capacitance and timing repair at 8.0128 ns on
@@ -76,7 +77,7 @@ set loaded [buffer_loaded_drivers [dict get $spefs slow] slow $loaded_fraction $
 set repair_status [repair_routed_design $slew_margin $cap_margin \
   [list -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap] \
   [list -hold_margin $eco_hold_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap]]
-
+set diodes [place_diodes]
 legalize_changed $before $tree_displacement
 
 # new routes
@@ -94,5 +95,5 @@ write_def $::env(ECO_DIR)/6_final.def
 write_verilog $::env(ECO_DIR)/6_final.v
 
 lassign [changes $before] added resized moved
-log_status eco_round_$round $start [format "%s timed on %s at clk_core %.4f ns: setup WNS %.3f ns on %d endpoints, hold WNS %.3f ns; %d weak drivers buffered; repair %s; %d cells added, %d resized, %d moved, %d loaded drivers buffered, %d nets rerouted, %d routing violations, %d antenna rounds" \
-  $::env(ECO_BASE) [dict get $spefs slow] [get_property [get_clocks clk_core] period] $setup_before $failing_before $hold_before [llength $weak] $repair_status $added $resized $moved [llength $loaded] $rerouted [detailed_route_num_drvs] $rounds]
+log_status eco_round_$round $start [format "%s timed on %s at clk_core %.4f ns: setup WNS %.3f ns on %d endpoints, hold WNS %.3f ns; %d weak drivers buffered; repair %s; %d cells added, %d resized, %d moved, %d loaded drivers buffered, %d antenna cells placed or joined again, %d nets rerouted, %d routing violations, %d antenna rounds" \
+  $::env(ECO_BASE) [dict get $spefs slow] [get_property [get_clocks clk_core] period] $setup_before $failing_before $hold_before [llength $weak] $repair_status $added $resized $moved [llength $loaded] $diodes $rerouted [detailed_route_num_drvs] $rounds]

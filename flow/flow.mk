@@ -27,10 +27,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# stage: database, previous database, script
+# stage: database, previous database, script, other scripts it sources
 define flow_stage
 $(FLOW_DIR)/keys/$(1).key: $(FLOW_DIR)/keys/$(2).key FORCE
-	$$(call write_key,$(FLOW_DIR)/keys/$(2).key flow/scripts/$(3).tcl $(FLOW_COMMON))
+	$$(call write_key,$(FLOW_DIR)/keys/$(2).key flow/scripts/$(3).tcl $(4) $(FLOW_COMMON))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/keys/$(1).key $(FLOW_DIR)/$(2).odb
 	@mkdir -p $(FLOW_DIR)/logs
@@ -81,7 +81,7 @@ $(eval $(call flow_stage,4_1_cts,3_place,cts))
 $(eval $(call flow_stage,4_cts,4_1_cts,cts_repair))
 
 # global routing, detailed routing, fill
-$(eval $(call flow_stage,5_1_grt,4_cts,grt))
+$(eval $(call flow_stage,5_1_grt,4_cts,grt,flow/scripts/diodes.tcl))
 $(eval $(call flow_stage,5_2_route,5_1_grt,route))
 
 # repair on the routed database, from parasitics extracted in a process of
@@ -97,7 +97,7 @@ $(FLOW_DIR)/$(1).spef: $(FLOW_DIR)/keys/$(1).key $(FLOW_DIR)/$(3).odb
 	@tail -1 $(FLOW_DIR)/STATUS.txt
 
 $(FLOW_DIR)/keys/$(2).key: $(FLOW_DIR)/keys/$(1).key FORCE
-	$$(call write_key,$(FLOW_DIR)/keys/$(1).key flow/scripts/repair_routed.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl $(FLOW_COMMON))
+	$$(call write_key,$(FLOW_DIR)/keys/$(1).key flow/scripts/repair_routed.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl flow/scripts/diodes.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/keys/$(2).key $(FLOW_DIR)/$(3).odb $(FLOW_DIR)/$(1).spef
 	REPAIR_FROM=$(3) REPAIR_EXTRACT=$(1) REPAIR_STAGE=$(2) \

@@ -69,8 +69,14 @@ set sync_first_stage {(u_sync[^.]*|u_rst_[^.]*)\.stage1}
 set scan_band 40.0
 
 # placement
-set place_density 0.62
+set place_density 0.52
 set cell_padding 0
+# Bins of 50 um over this standard-cell density in percent are spread after
+# placement, the tree and its repair, and global routing (open.tcl), below
+# the 70% that the floorplan check holds, for the cells that routed repair
+# and the late change add; cells move at most this far, in sites and rows.
+set density_limit 66
+set density_displacement {1000 150}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # clock tree
@@ -113,6 +119,8 @@ set cap_margin 20
 set bus_buffer sg13g2_buf_8
 set hold_margin 0.08
 set setup_margin 0.0
+# extra setup uncertainty in ns on paths to and from the SRAMs (open.tcl)
+set macro_setup_margin 0.1
 # on the routed database, against extracted parasitics
 set routed_setup_margin 0.05
 set routed_hold_margin 0.05

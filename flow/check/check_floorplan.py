@@ -89,9 +89,9 @@ def check_utilization(block, value, report):
                   f"macros {macros / 1e6:.3f} mm2, core {core_area / 1e6:.3f} mm2")
 
 
-# Local density of the final placement, held for the late change: standard
-# cells (fill and decap aside) over the free area of each bin, in bins that
-# are at least half free of macros.
+# Local density, held for the late change at placement, after the tree and
+# on the final database: standard cells (fill and decap aside) over the free
+# area of each bin, in bins that are at least half free of macros.
 DENSITY_BIN_UM = 50.0
 DENSITY_LIMIT_PCT = 70.0
 
@@ -477,10 +477,9 @@ def check_supplies(block, report):
 
 
 def main():
-    final = "--final" in sys.argv[1:]
-    arguments = [argument for argument in sys.argv[1:] if argument != "--final"]
+    arguments = sys.argv[1:]
     if len(arguments) != 1:
-        sys.exit("usage: check_floorplan.py [--final] DATABASE.odb")
+        sys.exit("usage: check_floorplan.py DATABASE.odb")
     try:
         import odb
     except ImportError:
@@ -498,8 +497,7 @@ def main():
     check_scan(block, value, words, report)
     check_layers(block, value, report)
     check_supplies(block, report)
-    if final:
-        check_density(block, report)
+    check_density(block, report)
     print(f"{report.failures} failed" if report.failures else "floorplan check passed")
     sys.exit(1 if report.failures else 0)
 

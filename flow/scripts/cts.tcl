@@ -124,12 +124,19 @@ global_connect
 # block into a bank channel went around the block: 1.8 mm of wire for 0.4 mm
 # of distance in route-5, and banks clocked up to 0.9 ns late. The sinks of
 # each root clock inside a channel are fed through a buffer at the channel's
-# east mouth, which the tree builder treats as the root of a tree of its own.
+# mouth nearest to the clock pin, which the tree builder treats as the root of
+# a tree of its own. With every tap at the east mouth, clk_sample, whose pin is
+# on the west edge, reached its channels over 1.5 mm, and a balance struck on
+# global-route parasitics did not survive detailed routing (route-11: skew
+# 0.172 ns at the tree, 0.572 ns routed).
 set channels [bank_channels]
 set tap_master [[ord::get_db] findMaster $channel_tap_buffer]
+set offset [expr {round($channel_tap_offset * $dbu)}]
 set taps {}
 foreach clock {clk_core clk_sample} {
-  set root [[$block findBTerm $clock] getNet]
+  set port [$block findBTerm $clock]
+  set root [$port getNet]
+  lassign [$port getFirstPinLocation] ok pin_x pin_y
   for {set index 0} {$index < [llength $channels]} {incr index} {
     lassign [lindex $channels $index] y west east members
     set moved {}
@@ -151,9 +158,18 @@ foreach clock {clk_core clk_sample} {
       $iterm disconnect
       $iterm connect $net
     }
-    $tap setLocation [expr {$east + round($channel_tap_offset * $dbu)}] [expr {$y - [$tap_master getHeight] / 2}]
+    set west_reach [expr {abs($pin_x - $west) + abs($pin_y - $y)}]
+    set east_reach [expr {abs($pin_x - $east) + abs($pin_y - $y)}]
+    if {$west_reach <= $east_reach} {
+      set mouth west
+      set x [expr {$west - $offset - [$tap_master getWidth]}]
+    } else {
+      set mouth east
+      set x [expr {$east + $offset}]
+    }
+    $tap setLocation $x [expr {$y - [$tap_master getHeight] / 2}]
     $tap setPlacementStatus PLACED
-    lappend taps "$name:[llength $moved]"
+    lappend taps "$name:[llength $moved]:$mouth"
   }
 }
 
@@ -640,6 +656,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 join_fences
 detailed_placement -max_displacement $tree_displacement
+set dense [spread_dense $density_limit $density_displacement]
 check_placement -verbose
 global_connect
 
@@ -665,5 +682,5 @@ foreach name [dict keys $tree_cells] {
     incr buffers
   }
 }
-log_status 4_1_cts $start [format "channel taps %s; %d gate roots moved beside their gates; %d buffers for fanout; %d gates split into %d; %d tree cells, %d delay buffers, %d balance buffers (skew %s); %d moved over 50 um in legalization (at most %.0f um); %d SRAM clock buffers; B_CLK on capture leaves (bank:registers on leaf/leaves): %s" \
-  [join $taps { }] $gate_roots $fanout_buffers $split_gates $gates_after $buffers $delays $balance_buffers [join $balance_report {, }] $moved_far $moved_max [llength $sram_buffers] [join $joined { }]]
+log_status 4_1_cts $start [format "channel taps %s; %d gate roots moved beside their gates; %d buffers for fanout; %d gates split into %d; %d tree cells, %d delay buffers, %d balance buffers (skew %s); %d moved over 50 um in legalization (at most %.0f um); %d SRAM clock buffers; %d bins over %d%% spread; B_CLK on capture leaves (bank:registers on leaf/leaves): %s" \
+  [join $taps { }] $gate_roots $fanout_buffers $split_gates $gates_after $buffers $delays $balance_buffers [join $balance_report {, }] $moved_far $moved_max [llength $sram_buffers] $dense $density_limit [join $joined { }]]

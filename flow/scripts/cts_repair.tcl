@@ -5,6 +5,7 @@ set start [clock seconds]
 # arrivals that the tree gives. Hold is repaired at the fast corner, with
 # the margin of settings.tcl.
 open_stage $::env(FLOW_DIR)/4_1_cts.odb 1
+add_macro_margin
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set cells_before [llength [$block getInsts]]
@@ -18,6 +19,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 incr joined [join_fences]
 detailed_placement -max_displacement $tree_displacement
+set dense [spread_dense $density_limit $density_displacement]
 check_placement -verbose
 global_connect
 
@@ -27,5 +29,5 @@ estimate_parasitics -placement
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-log_status 4_cts $start [format "clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns, %d cells added, %d joined bank fences" \
-  [get_property [get_clocks clk_core] period] $setup $hold $added $joined]
+log_status 4_cts $start [format "clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns, %d cells added, %d joined bank fences, %d bins over %d%% spread" \
+  [get_property [get_clocks clk_core] period] $setup $hold $added $joined $dense $density_limit]

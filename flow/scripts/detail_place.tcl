@@ -2,6 +2,7 @@ source [file dirname [info script]]/open.tcl
 set start [clock seconds]
 
 open_stage $::env(FLOW_DIR)/3_3_resized.odb
+add_macro_margin
 set_dont_use $dont_use_cells
 
 # legalize
@@ -13,6 +14,7 @@ check_placement -verbose
 estimate_parasitics -placement
 repair_timing -setup -match_cell_footprint -repair_tns 100
 detailed_placement
+set dense [spread_dense $density_limit $density_displacement]
 check_placement -verbose
 
 # supplies of new cells
@@ -20,5 +22,5 @@ global_connect
 
 write_db $::env(FLOW_DIR)/3_place.odb
 estimate_parasitics -placement
-log_status 3_place $start [format "worst setup slack %.3f ns, clk_core at %.4f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [get_property [get_clocks clk_core] period]]
+log_status 3_place $start [format "worst setup slack %.3f ns, clk_core at %.4f ns; %d bins over %d%% spread" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [get_property [get_clocks clk_core] period] $dense $density_limit]

@@ -88,9 +88,78 @@ dict for {name insts} $fences {
   }
 }
 
+# capture registers
+# Each register that captures a bank's B_DOUT is fixed in the fence next to
+# the bank, under its pin, alternately in the first and second row, so that
+# repair can upsize it. Left to legalization among the other bank cells, they
+# moved far enough that the routed repair buffered B_DOUT, and six of eight
+# banks lost 0.14 ns of their read path (route-11).
+set captured 0
+set site [expr {round($site_width * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+foreach group [$block getGroups] {
+  regexp {bank(\d+)} [$group getName] -> index
+  set macro [$block findInst "g_bank\\\[$index\\\].u_bank.u_macro"]
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  set facing_down [expr {[$fence yMax] <= [[$macro getBBox] yMin]}]
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+        lappend registers [$sink getInst]
+      }
+    }
+    if {[llength $registers] != 1} {
+      error "[$macro getName]/[[$iterm getMTerm] getName]: [llength $registers] capture registers"
+    }
+    lassign [$iterm getAvgXY] ok x
+    lappend captures [list $x [lindex $registers 0]]
+  }
+  set captures [lsort -integer -index 0 $captures]
+
+  foreach parity {0 1} {
+    set y [expr {$facing_down ? [$fence yMax] - ($parity + 1) * $row_step : [$fence yMin] + $parity * $row_step}]
+    set orient R0
+    foreach fence_row [$block getRows] {
+      if {[lindex [$fence_row getOrigin] 1] == $y} {
+        set orient [$fence_row getOrient]
+      }
+    }
+
+    # on sites, inside the fence and clear of each other
+    set row {}
+    set places {}
+    set next [$fence xMin]
+    for {set index $parity} {$index < [llength $captures]} {incr index 2} {
+      lassign [lindex $captures $index] x register
+      set width [[$register getMaster] getWidth]
+      set x [expr {[$fence xMin] + round(double($x - $width / 2 - [$fence xMin]) / $site) * $site}]
+      set x [expr {max($x, $next)}]
+      lappend row $register
+      lappend places $x
+      set next [expr {$x + $width}]
+    }
+    set limit [$fence xMax]
+    for {set index [expr {[llength $row] - 1}]} {$index >= 0} {incr index -1} {
+      set register [lindex $row $index]
+      set x [expr {min([lindex $places $index], $limit - [[$register getMaster] getWidth])}]
+      set x [expr {[$fence xMin] + (($x - [$fence xMin]) / $site) * $site}]
+      set limit $x
+      $register setOrient $orient
+      $register setLocation $x $y
+      $register setPlacementStatus FIRM
+      incr captured
+    }
+  }
+}
+
 # supplies of new cells
 global_connect
 
 write_db $::env(FLOW_DIR)/3_1_global.odb
-log_status 3_1_global $start [format "density target %.2f, %d bank cells held in their fences" \
-  $place_density $held]
+log_status 3_1_global $start [format "density target %.2f, %d bank cells held in their fences, %d capture registers fixed under their pins" \
+  $place_density $held $captured]

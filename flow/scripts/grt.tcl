@@ -1,18 +1,21 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/diodes.tcl
 set start [clock seconds]
 
 open_stage $::env(FLOW_DIR)/4_cts.odb 1
+add_macro_margin
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 
-# Antenna cells at the SRAMs
-# The SRAM views carry no antenna areas, so the router cannot judge nets
-# that cross a macro's edge. An antenna cell beside each macro input and each
-# gate that a macro output drives (3,579 cells) left global routing with an
-# overflow of 1,995 over the north banks (run route-3), against 9 congested
-# gcells without them. None is placed; the kit's stricter antenna deck is
-# run on the final GDS instead.
+# antenna cells at the SRAMs
+# Route-3 put 3,579 of them, on tied SRAM inputs too, and global routing
+# overflowed over the north banks. Tied inputs now get none.
+set diodes [place_diodes]
+join_fences
+detailed_placement
+check_placement -verbose
+global_connect
 
 # global routing
 foreach {layer adjustment} $layer_adjustments {
@@ -27,6 +30,7 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
+incr diodes [place_diodes]
 join_fences
 detailed_placement
 global_route -end_incremental
@@ -35,8 +39,10 @@ estimate_parasitics -global_routing
 # parasitics. Here it took over half an hour per run against estimates.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
+incr diodes [place_diodes]
 join_fences
 detailed_placement
+set dense [spread_dense $density_limit $density_displacement]
 global_route -end_incremental
 
 # antennas on the routed guides
@@ -49,5 +55,5 @@ write_db $::env(FLOW_DIR)/5_1_grt.odb
 estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-log_status 5_1_grt $start [format "clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns" \
-  [get_property [get_clocks clk_core] period] $setup $hold]
+log_status 5_1_grt $start [format "clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns; %d antenna cells placed or joined again at the SRAMs; %d bins over %d%% spread" \
+  [get_property [get_clocks clk_core] period] $setup $hold $diodes $dense $density_limit]

@@ -61,6 +61,34 @@ proc read_constraints {} {
   set_wire_rc -clock -layer Metal4
 }
 
+# macro paths
+# The specification keeps 0.35 ns of setup slack at 120 MHz on every path to
+# or from an SRAM, which leaves 0.03 ns at the tree's period of 8.0128 ns,
+# where the flow repairs. The repair stages time these paths with
+# macro_setup_margin more setup uncertainty, at the registers that capture an
+# SRAM output and at the SRAM clock pins, so that they keep a margin through
+# routing (route-11: one path at 0.337 ns). Reports and the late change's
+# rounds leave it out.
+proc add_macro_margin {} {
+  global macro_setup_margin
+  set period [get_property [get_clocks clk_core] period]
+  set uncertainty [expr {max(0.25, ceil(30.0 * $period) / 1000.0) + $macro_setup_margin}]
+  set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+  set pins {}
+  foreach path [find_timing_paths -from [get_pins -of_objects $srams -filter "direction == output"] \
+                  -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set register [get_cells -of_objects [get_property $path endpoint]]
+    lappend pins {*}[get_pins -quiet [get_full_name $register]/CLK]
+  }
+  foreach sram $srams {
+    lappend pins {*}[get_pins -quiet [get_full_name $sram]/A_CLK] {*}[get_pins -quiet [get_full_name $sram]/B_CLK]
+  }
+  set pins [lsort -unique $pins]
+  set_clock_uncertainty -setup $uncertainty $pins
+  puts [format "macro paths: setup uncertainty %.3f ns at %d clock pins" $uncertainty [llength $pins]]
+  return [llength $pins]
+}
+
 proc set_layers {} {
   global signal_layers clock_layers
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -140,6 +168,94 @@ proc join_fences {} {
     }
   }
   return $joined
+}
+
+# Local density
+# Cells in a 50 um bin whose standard-cell density is over the limit, in
+# percent of the bin's area outside macros, are padded to 100 / limit times
+# their width, so that detailed placement can fit no more than the limit into
+# the bin and moves the rest out; the padding is then taken off. The tree stage put up to 20% more area into the register-dense bins
+# (route-11's base: 92 bins over 70% at the end). Fixed cells stay, and the
+# cells of a bank fence, which is half full, move along it. Up to four passes
+# run, since cells pushed out can fill a neighbouring bin. Returns the number
+# of bins over the limit before.
+proc spread_dense {limit displacement} {
+  set first [spread_pass $limit $displacement]
+  set over $first
+  for {set pass 1} {$pass < 4 && $over} {incr pass} {
+    set over [spread_pass $limit $displacement]
+  }
+  return $first
+}
+
+proc spread_pass {limit displacement} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [expr {round([[lindex [$block getRows] 0] getSpacing])}]
+  set core [$block getCoreArea]
+  set step [expr {round(50.0 * $dbu)}]
+  set cells [dict create]
+  set blocked [dict create]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set column0 [expr {max(0, ([$box xMin] - [$core xMin]) / $step)}]
+    set column1 [expr {([$box xMax] - 1 - [$core xMin]) / $step}]
+    set row0 [expr {max(0, ([$box yMin] - [$core yMin]) / $step)}]
+    set row1 [expr {([$box yMax] - 1 - [$core yMin]) / $step}]
+    for {set column $column0} {$column <= $column1} {incr column} {
+      set x0 [expr {[$core xMin] + $column * $step}]
+      set width [expr {min([$box xMax], $x0 + $step) - max([$box xMin], $x0)}]
+      for {set row $row0} {$row <= $row1} {incr row} {
+        set y0 [expr {[$core yMin] + $row * $step}]
+        set height [expr {min([$box yMax], $y0 + $step) - max([$box yMin], $y0)}]
+        if {$width > 0 && $height > 0} {
+          dict incr [expr {[$master isBlock] ? "blocked" : "cells"}] "$column $row" [expr {$width * $height}]
+        }
+      }
+    }
+    if {![$master isBlock] && ![$inst isFixed]} {
+      set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $step}]
+      set row [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $step}]
+      dict lappend members "$column $row" $inst
+    }
+  }
+  set over 0
+  set padded {}
+  dict for {bin area} $cells {
+    lassign $bin column row
+    set x0 [expr {[$core xMin] + $column * $step}]
+    set y0 [expr {[$core yMin] + $row * $step}]
+    set free [expr {double(min($x0 + $step, [$core xMax]) - $x0) * (min($y0 + $step, [$core yMax]) - $y0)}]
+    if {[dict exists $blocked $bin]} {
+      set free [expr {$free - [dict get $blocked $bin]}]
+    }
+    if {$free <= 0 || 100.0 * $area / $free <= $limit || ![dict exists $members $bin]} {
+      continue
+    }
+    incr over
+    foreach inst [dict get $members $bin] {
+      set sites [expr {int(ceil([[$inst getMaster] getWidth] / double($site) * (100.0 / $limit - 1.0) / 2.0))}]
+      dict lappend padded $sites $inst
+    }
+  }
+  # set_placement_padding takes only timing instances
+  dict for {sites insts} $padded {
+    foreach inst $insts {
+      dpl::set_padding_inst $inst $sites $sites
+    }
+  }
+  detailed_placement -max_displacement $displacement
+  dict for {sites insts} $padded {
+    foreach inst $insts {
+      dpl::set_padding_inst $inst 0 0
+    }
+  }
+  return $over
 }
 
 # Bank channels from the fences: for each channel its centre y, west and

@@ -83,13 +83,16 @@ set cir0_y0 [tcl::mathfunc::max {*}[lmap outline $cir_outlines {lindex $outline 
 place_edge $east east $pin_layer_side [expr {($bank_y1 + $cir0_y0) / 2}] $pin_pitch_side $die_x1 $die_y1
 
 # north: between the result SRAM and the code SRAM, clear of both halos
+# The pins are spread over the whole free span, on whole tracks. Packed at the
+# least pitch into 438 of the 737 um, they drew the register port's flops
+# into bins of up to 96.6% density (route-11).
 set north_x0 [expr {[lindex $result_outline 2] + $macro_halo}]
 set north_x1 [expr {[lindex $code_outline 0] - $macro_halo}]
-set span [expr {([llength $north] - 1) * $pin_pitch_north}]
-if {$span > $north_x1 - $north_x0} {
-  error [format "north pins need %.1f um, %.1f um free" $span [expr {$north_x1 - $north_x0}]]
+set north_pitch [expr {floor(($north_x1 - $north_x0) / ([llength $north] - 1) / $site_width) * $site_width}]
+if {$north_pitch < $pin_pitch_north} {
+  error [format "north pins need a pitch of %.2f um, %.2f um free" $pin_pitch_north $north_pitch]
 }
-place_edge $north north $pin_layer_north [expr {($north_x0 + $north_x1) / 2}] $pin_pitch_north $die_x1 $die_y1
+place_edge $north north $pin_layer_north [expr {($north_x0 + $north_x1) / 2}] $north_pitch $die_x1 $die_y1
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -100,5 +103,5 @@ foreach bterm [$block getBTerms] {
 }
 
 write_db $::env(FLOW_DIR)/2_3_pins.odb
-log_status 2_3_pins $start [format "%d west, %d north, %d east, 0 south" \
-  [llength $west] [llength $north] [llength $east]]
+log_status 2_3_pins $start [format "%d west, %d north at %.2f um, %d east, 0 south" \
+  [llength $west] [llength $north] $north_pitch [llength $east]]

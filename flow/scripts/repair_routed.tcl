@@ -1,5 +1,6 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/reroute.tcl
+source [file dirname [info script]]/diodes.tcl
 set start [clock seconds]
 
 # Two passes run on the routed database. The first (5_3_repair) starts from
@@ -13,6 +14,7 @@ set from [expr {[info exists ::env(REPAIR_FROM)] ? $::env(REPAIR_FROM) : "5_2_ro
 set extract [expr {[info exists ::env(REPAIR_EXTRACT)] ? $::env(REPAIR_EXTRACT) : "5_3_extract"}]
 set stage [expr {[info exists ::env(REPAIR_STAGE)] ? $::env(REPAIR_STAGE) : "5_3_repair"}]
 open_stage $::env(FLOW_DIR)/$from.odb 1
+add_macro_margin
 set block [ord::get_db_block]
 # New nets here are timed on wire-load estimates until they are routed, and
 # route-6's routed repair left its slew misses on a buf_1 it had inserted:
@@ -43,6 +45,7 @@ set loaded [buffer_loaded_drivers $::env(FLOW_DIR)/${extract}_slow.spef slow $lo
 set repair_status [repair_routed_design $slew_margin $cap_margin \
   [list -setup_margin $routed_setup_margin -repair_tns 100] \
   [list -hold_margin $routed_hold_margin -repair_tns 100]]
+set diodes [place_diodes]
 legalize_changed $before $tree_displacement
 
 # new routes
@@ -53,5 +56,5 @@ set rounds [route_again $::env(FLOW_DIR)/reports/${stage}_drc.rpt $::env(FLOW_DI
 write_db $::env(FLOW_DIR)/$stage.odb
 
 lassign [changes $before] added resized moved
-log_status $stage $start [format "extracted clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns before repair; repair %s; %d cells added, %d resized, %d moved, %d drivers over %.0f%% of their capacitance limit buffered, %d nets rerouted, %d routing violations, %d antenna rounds" \
-  [get_property [get_clocks clk_core] period] $setup_before $hold_before $repair_status $added $resized $moved [llength $loaded] [expr {100 * $loaded_fraction}] $rerouted [detailed_route_num_drvs] $rounds]
+log_status $stage $start [format "extracted clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns before repair; repair %s; %d cells added, %d resized, %d moved, %d drivers over %.0f%% of their capacitance limit buffered, %d antenna cells placed or joined again, %d nets rerouted, %d routing violations, %d antenna rounds" \
+  [get_property [get_clocks clk_core] period] $setup_before $hold_before $repair_status $added $resized $moved [llength $loaded] [expr {100 * $loaded_fraction}] $diodes $rerouted [detailed_route_num_drvs] $rounds]

@@ -228,6 +228,54 @@ foreach clock $clocks {
 }
 say ""
 
+# arrivals by subtree
+# Registers below a channel tap form the tap's subtree, the others the
+# spine; SRAM clock pins are counted apart.
+proc subtree {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set level 0} {$level < 64} {incr level} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} {
+      return spine
+    }
+    set cell [[lindex $drivers 0] instance]
+    if {[string match channel_tap_* [get_full_name $cell]]} {
+      return [get_full_name $cell]
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    set next ""
+    foreach input $inputs {
+      if {[llength [get_property $input clocks]]} {
+        set next [get_nets -of_objects $input]
+      }
+    }
+    if {$next eq ""} {
+      return spine
+    }
+    set net $next
+  }
+  return spine
+}
+
+say "arrivals by subtree"
+say [format "%-11s %-34s %-5s %6s %7s %7s %7s %7s" clock subtree corner pins min max mean spread]
+foreach clock {clk_core clk_sample} {
+  set groups {}
+  dict for {pin_name sink} [dict get $sinks $clock] {
+    lassign $sink pin edge kind times
+    set group [expr {$kind eq "sram" ? "SRAM pins" : [subtree $pin]}]
+    dict lappend groups $group $times
+  }
+  foreach group [lsort [dict keys $groups]] {
+    foreach corner $corners {
+      set values [lmap times [dict get $groups $group] {dict get $times $corner}]
+      lassign [stats $values] count low high mean spread
+      say [format "%-11s %-34s %-5s %6d %7s %7s %7s %7s" $clock $group $corner $count $low $high $mean $spread]
+    }
+  }
+}
+say ""
+
 # bank read clocks
 # The capture registers of a bank are the endpoints of the paths from its
 # B_DOUT pins. B_CLK launches the read and the same clock edge captures it,

@@ -78,19 +78,27 @@ say ""
 # The budget for the wire from B_DOUT to its capture register and the clock
 # skew between them is 0.44 ns. Clocks are ideal before the tree, so the skew
 # term is zero here.
-say "bank read paths, B_DOUT to capture register"
-say [format "%-6s %6s %10s %10s %12s" bank paths "min slack" "max wire" "wire+skew<=0.44"]
+say "bank read paths, B_DOUT to capture register; length from pin to register pin in um"
+say [format "%-6s %6s %10s %10s %10s %12s" bank paths "min slack" "max wire" "max length" "wire+skew<=0.44"]
 set all_slack {}
 set all_wire {}
 set over 0
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list $x $y]
+}
 for {set bank 0} {$bank < 8} {incr bank} {
   set paths [find_timing_paths -from [get_pins "g_bank\[$bank\].u_bank.u_macro/B_DOUT*"] \
                -path_delay max -group_path_count 64 -endpoint_path_count 1]
   set slacks {}
   set wires {}
+  set lengths {}
   foreach path $paths {
     set points [get_property $path points]
     set wire [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    lassign [pin_location [get_property [lindex $points 0] pin]] x0 y0
+    lassign [pin_location [get_property [lindex $points end] pin]] x1 y1
+    lappend lengths [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
     lappend slacks [get_property $path slack]
     lappend wires $wire
     if {$wire > 0.44} {
@@ -99,8 +107,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
   }
   lappend all_slack {*}$slacks
   lappend all_wire {*}$wires
-  say [format "%-6d %6d %10s %10s %12s" $bank [llength $paths] [ns [tcl::mathfunc::min {*}$slacks]] \
-    [ns [tcl::mathfunc::max {*}$wires]] [expr {[tcl::mathfunc::max {*}$wires] <= 0.44 ? "met" : "missed"}]]
+  say [format "%-6d %6d %10s %10s %10.1f %12s" $bank [llength $paths] [ns [tcl::mathfunc::min {*}$slacks]] \
+    [ns [tcl::mathfunc::max {*}$wires]] [tcl::mathfunc::max {*}$lengths] \
+    [expr {[tcl::mathfunc::max {*}$wires] <= 0.44 ? "met" : "missed"}]]
 }
 set bank_paths [llength $all_slack]
 set bank_slack [tcl::mathfunc::min {*}$all_slack]

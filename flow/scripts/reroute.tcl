@@ -48,7 +48,9 @@ proc legalize_changed {before displacement} {
 }
 
 # The wires of every net that lost, gained or moved a pin are removed, for
-# global routing to give them new guides. Returns their number.
+# global routing to give them new guides. Returns their number, with the
+# nets whose wires the repair had removed itself (route-11's first late-change
+# round counted 0 after resizing 3 cells).
 proc unroute_changed {before nets_before} {
   set after [snapshot]
   set count 0
@@ -65,8 +67,10 @@ proc unroute_changed {before nets_before} {
         break
       }
     }
-    if {$touched && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$touched} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       incr count
     }
   }

@@ -90,14 +90,20 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
 
 # No chain ends on the first stage of a synchronizer, whose output would
 # otherwise reach a scan output port.
+# The nearest flop to the end that is no such stage moves to the end: with
+# two first stages side by side there, swapping the last two flops only
+# went back and forth.
 dict for {chain flops} $chains {
-  set end [expr {[llength $flops] - 1}]
-  set guard 0
-  while {[regexp $sync_first_stage [[lindex $flops $end 0] getName]]} {
-    set flops [lreplace $flops [expr {$end - 1}] $end [lindex $flops $end] [lindex $flops [expr {$end - 1}]]]
-    if {[incr guard] > 4} {
-      error "chain $chain cannot end away from a synchronizer"
-    }
+  set last [expr {[llength $flops] - 1}]
+  set index $last
+  while {$index >= 0 && [regexp $sync_first_stage [[lindex $flops $index 0] getName]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "chain $chain holds only first stages of synchronizers"
+  }
+  if {$index < $last} {
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
   }
   dict set chains $chain $flops
 }
