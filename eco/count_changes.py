@@ -40,6 +40,18 @@ def registers(block):
     }
 
 
+# Spare cells stay as placed for the next change in metal: each keeps its
+# master, place, status and the net on every pin.
+def spares(block):
+    found = {}
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_"):
+            nets = tuple(sorted((iterm.getMTerm().getName(), iterm.getNet().getName() if iterm.getNet() else None)
+                                for iterm in inst.getITerms()))
+            found[inst.getName()] = (inst.getMaster().getName(), *place(inst), inst.getPlacementStatus(), nets)
+    return found
+
+
 def macros(block):
     return {
         inst.getName(): (inst.getMaster().getName(), *place(inst), inst.getPlacementStatus())
@@ -170,6 +182,10 @@ def main():
     base_registers = registers(base)
     passed.append(report("flops", differences(base_registers, registers(eco)),
                          f"{len(base_registers)} sequential instances, name and master family", not base_registers))
+
+    base_spares = spares(base)
+    passed.append(report("spares", differences(base_spares, spares(eco)),
+                         f"{len(base_spares)} spare cells, master, place, status and nets", not base_spares))
 
     base_macros = macros(base)
     passed.append(report("macros", differences(base_macros, macros(eco)),

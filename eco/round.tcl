@@ -90,6 +90,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+check_spares $before
 write_db $::env(ECO_DIR)/6_final.odb
 write_def $::env(ECO_DIR)/6_final.def
 write_verilog $::env(ECO_DIR)/6_final.v

@@ -353,6 +353,11 @@ def from_scan_enable(inst):
 
 
 REPEATERS = ("sg13g2_buf", "sg13g2_dlygate")
+SPARE = "spare_"
+
+
+def is_spare(inst):
+    return inst.getName().startswith(SPARE)
 
 
 def reached(net):
@@ -367,7 +372,7 @@ def reached(net):
             if iterm.isOutputSignal() or iterm.getSigType() in ("POWER", "GROUND"):
                 continue
             inst = iterm.getInst()
-            if inst.getMaster().getName().startswith(REPEATERS):
+            if inst.getMaster().getName().startswith(REPEATERS) and not is_spare(inst):
                 output = [term for term in inst.getITerms() if term.isOutputSignal()]
                 if output and output[0].getNet() is not None:
                     nets.append(output[0].getNet())
@@ -384,8 +389,13 @@ def check_scan(block, value, words, report):
     domains = {int(chain_words[i]): chain_words[i + 1] for i in range(0, len(chain_words), 2)}
     sync_first = re.compile(value("sync_first_stage"))
 
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName() in scan_masters]
-    plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName() in plain_masters]
+    # Spare flops are plain flops outside every chain.
+    spares = [inst for inst in block.getInsts() if is_spare(inst)]
+    spare_flops = sum(1 for inst in spares if inst.getMaster().isSequential())
+    scan_flops = [inst for inst in block.getInsts()
+                  if inst.getMaster().getName() in scan_masters and not is_spare(inst)]
+    plain = [inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName() in plain_masters and not is_spare(inst)]
     report.result("scan flops", not plain,
                   f"{len(plain)} plain flops left: {plain[:3]}" if plain else f"{len(scan_flops)} scan flops, no plain flop")
 
@@ -405,8 +415,14 @@ def check_scan(block, value, words, report):
         ends = []
         while net is not None:
             loads, ends = reached(net)
+            # a spare on the path is reported, and the walk goes on through its flop
+            for iterm in loads:
+                if is_spare(iterm.getInst()):
+                    problems.append(f"chain {chain} reaches spare {iterm.getInst().getName()} at net {net.getName()}")
+            spare_links = [iterm for iterm in loads if is_spare(iterm.getInst())
+                           and iterm.getInst().getMaster().isSequential() and iterm.getMTerm().getName() == "D"]
             loads = [iterm for iterm in loads if iterm.getMTerm().getName() == "SCD"
-                     and iterm.getInst().getMaster().getName() in scan_masters]
+                     and iterm.getInst().getMaster().getName() in scan_masters] or spare_links
             if len(loads) > 1:
                 problems.append(f"chain {chain} forks at net {net.getName()}")
                 break
@@ -417,12 +433,14 @@ def check_scan(block, value, words, report):
                 problems.append(f"chain {chain} loops at {inst.getName()}")
                 break
             seen.add(inst.getId())
+            last = inst
+            net = inst.findITerm("Q").getNet()
+            if is_spare(inst):
+                continue
             clocks.add(clock_port(inst.findITerm("CLK")))
             if not from_scan_enable(inst):
                 problems.append(f"{inst.getName()} has no scan enable from scan_en")
-            last = inst
             length += 1
-            net = inst.findITerm("Q").getNet()
         if last is None or f"scan_out[{chain}]" not in ends:
             problems.append(f"chain {chain} does not reach scan_out[{chain}]")
         if clocks != {domain}:
@@ -430,11 +448,12 @@ def check_scan(block, value, words, report):
         if last is not None and sync_first.search(last.getName()):
             problems.append(f"chain {chain} ends on synchronizer stage {last.getName()}")
         summary.append(f"{chain}:{length}")
-    missing = len(scan_flops) - len(seen)
+    missing = [inst.getName() for inst in scan_flops if inst.getId() not in seen]
     if missing:
-        problems.append(f"{missing} scan flops are in no chain")
+        problems.append(f"{len(missing)} scan flops are in no chain: {missing[:3]}")
     report.result("chains", not problems,
-                  "; ".join(problems[:4]) or f"{len(domains)} chains ({' '.join(summary)}), one clock each")
+                  "; ".join(problems[:4]) or f"{len(domains)} chains ({' '.join(summary)}), one clock each, "
+                  f"{spare_flops} spare flops and {len(spares) - spare_flops} spare gates in none")
 
 
 def check_layers(block, value, report):

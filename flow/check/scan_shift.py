@@ -29,6 +29,8 @@ PASS_CELLS = [
 # clock-to-Q delay given to the kit's flop models, ns
 Q_DELAY = 0.1
 
+SPARE = "spare_"
+
 
 class Failure(Exception):
     pass
@@ -306,6 +308,8 @@ def trace_chain(netlist, chain, drivers, flops):
             raise Failure(f"net {net} has {len(driver)} drivers")
         instance, pin = driver[0]
         cell, pins = netlist.instances[instance]
+        if instance.startswith(SPARE):
+            raise Failure(f"the scan path passes spare {cell} {instance} at net {net}")
         if instance in flops:
             if pin != "Q":
                 raise Failure(f"the scan path leaves {instance} by {pin}")
@@ -439,8 +443,12 @@ def check(arguments, report):
         raise Failure(f"no model for {', '.join(missing)}")
     flop_cells = sorted(cell for cell in cells if re.search(r"\bihp_dff\w*\s*\(", index[cell][2]))
     scan_cells = {cell for cell in flop_cells if re.search(r"\bSCD\b", index[cell][2])}
-    plain = sorted(set(flop_cells) - scan_cells)
-    report.result("flops", not plain, "every flop is a scan flop" if not plain else f"plain flops: {', '.join(plain)}")
+    # spare flops are plain and stay out of the chains
+    plain = sorted(name for name, (cell, _) in netlist.instances.items()
+                   if cell in flop_cells and cell not in scan_cells and not name.startswith(SPARE))
+    spare_flops = sum(1 for name, (cell, _) in netlist.instances.items() if cell in flop_cells and name.startswith(SPARE))
+    report.result("flops", not plain, f"every flop is a scan flop but {spare_flops} spares" if not plain
+                  else f"{len(plain)} plain flops: {', '.join(plain[:3])}")
 
     # drivers
     drivers = {}
@@ -450,7 +458,7 @@ def check(arguments, report):
             if pin in outputs:
                 for bit in bits:
                     drivers.setdefault(netlist.resolve(bit), []).append((name, pin))
-    flops = {name for name, (cell, _) in netlist.instances.items() if cell in scan_cells}
+    flops = {name for name, (cell, _) in netlist.instances.items() if cell in scan_cells and not name.startswith(SPARE)}
 
     # chains
     ports_in = netlist.ports.get("scan_in")

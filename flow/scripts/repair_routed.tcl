@@ -53,6 +53,7 @@ set rerouted [unroute_changed $before $nets_before]
 global_route -end_incremental
 set rounds [route_again $::env(FLOW_DIR)/reports/${stage}_drc.rpt $::env(FLOW_DIR)/reports/${stage}_antennas.rpt]
 
+check_spares $before
 write_db $::env(FLOW_DIR)/$stage.odb
 
 lassign [changes $before] added resized moved

@@ -26,6 +26,27 @@ proc net_snapshot {} {
   return $nets
 }
 
+# Spare cells are kept for the next change in metal: any that a repair
+# removed, resized or moved stops the stage.
+proc check_spares {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name cell} $before {
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend changed "$name removed"
+    } elseif {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $cell} {
+      lappend changed "$name changed"
+    }
+  }
+  if {[llength $changed]} {
+    error "[llength $changed] spare cells changed: [join [lrange $changed 0 4] {, }]"
+  }
+}
+
 # Cells that kept their master are locked, so that only new and resized
 # cells move.
 proc legalize_changed {before displacement} {
@@ -155,12 +176,13 @@ set loaded_buffer sg13g2_buf_8
 # takes all of the pin's loads; its instance and net are named from
 # buffer_name and net_name. The net's pins change, so its wires are removed
 # for it to be routed again. A clock net is left as the tree stage built it
-# (frozen in the late change): returns 0 for one, else 1.
+# (frozen in the late change), and so is a dont_touch net such as a spare
+# tie: returns 0 for one, else 1.
 proc buffer_beside_driver {pin buffer_cell buffer_name net_name} {
   set name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
   set db_net [$iterm getNet]
-  if {[$db_net getSigType] eq "CLOCK"} {
+  if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} {
     return 0
   }
   lassign [$iterm getAvgXY] found x y
