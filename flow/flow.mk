@@ -68,10 +68,12 @@ $(eval $(call flow_stage,2_floorplan,2_4_scan,pdn))
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-# placement: global placement, scan stitching, repair, detailed placement
+# placement: global placement, scan stitching, spare cells, repair, detailed
+# placement
 $(eval $(call flow_stage,3_1_global,2_floorplan,global_place))
 $(eval $(call flow_stage,3_2_stitch,3_1_global,scan_stitch))
-$(eval $(call flow_stage,3_3_resized,3_2_stitch,resize))
+$(eval $(call flow_stage,3_2_spares,3_2_stitch,spares))
+$(eval $(call flow_stage,3_3_resized,3_2_spares,resize))
 $(eval $(call flow_stage,3_place,3_3_resized,detail_place))
 
 place: $(FLOW_DIR)/3_place.odb flow-reports
@@ -127,14 +129,17 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(ORFS_MAKE) do-gds > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# timing at both clk_core periods, and a picture of the placed layout
-flow-reports: $(FLOW_DIR)/3_place.odb flow/scripts/report_place.tcl flow/scripts/save_image.tcl
+# timing at both clk_core periods, the spare modules, and a picture of the
+# placed layout
+flow-reports: $(FLOW_DIR)/3_place.odb flow/scripts/report_place.tcl flow/scripts/report_spares.tcl flow/scripts/save_image.tcl
 	CORE_PERIOD=8.3333 $(OPENROAD) flow/scripts/report_place.tcl > $(FLOW_DIR)/logs/report_8.3333.log 2>&1
 	CORE_PERIOD=8.0128 $(OPENROAD) flow/scripts/report_place.tcl > $(FLOW_DIR)/logs/report_8.0128.log 2>&1
+	$(OPENROAD) flow/scripts/report_spares.tcl > $(FLOW_DIR)/logs/report_spares.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/report_spares.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) $(PIN) openroad -no_init -no_splash -gui flow/scripts/save_image.tcl \
 	  > $(FLOW_DIR)/logs/save_image.log 2>&1
 	@test -s $(FLOW_DIR)/reports/3_place.png
-	@tail -2 $(FLOW_DIR)/STATUS.txt
+	@tail -3 $(FLOW_DIR)/STATUS.txt
 
 # CI: through global placement and scan stitching, then the checks that
 # must stop a landing

@@ -79,6 +79,32 @@ set density_limit 66
 set density_displacement {1000 150}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# spare cells
+# One module a grid point. The pitch in um is at most these values, so that
+# the points divide the core evenly. Every register must lie within
+# spare_reach um of a module, centre to centre.
+set spare_pitch_x 260.0
+set spare_pitch_y 260.0
+set spare_reach 200.0
+set spare_cells {
+  flop0 sg13g2_dfrbp_1
+  flop1 sg13g2_dfrbp_1
+  nand2_0 sg13g2_nand2_1
+  nand2_1 sg13g2_nand2_1
+  nor2_0 sg13g2_nor2_1
+  nor2_1 sg13g2_nor2_1
+  inv0 sg13g2_inv_1
+  inv1 sg13g2_inv_1
+  a21oi sg13g2_a21oi_1
+  xor2 sg13g2_xor2_1
+  mux2 sg13g2_mux2_1
+  buf8 sg13g2_buf_8
+  and2 sg13g2_and2_1
+  or2 sg13g2_or2_1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+
 # clock tree
 # The tree is built, and timing repaired, at the late change's clk_core period,
 # since the tree is frozen in that change.

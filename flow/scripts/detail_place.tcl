@@ -17,6 +17,14 @@ detailed_placement
 set dense [spread_dense $density_limit $density_displacement]
 check_placement -verbose
 
+# Spare cells are held where they are now. Detailed placement in the tree
+# stages moves dont_touch cells, and spread one module over 60 um.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # supplies of new cells
 global_connect
 

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/open.tcl
 set start [clock seconds]
 
-open_stage $::env(FLOW_DIR)/3_2_stitch.odb
+open_stage $::env(FLOW_DIR)/3_2_spares.odb
 set_dont_use $dont_use_cells
 set cells_before [llength [get_cells *]]
 
