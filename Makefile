@@ -49,8 +49,9 @@ test ci: model-test mutants flow-ci early check-floorplan xcheck eco-validate
 # with -k so that every part runs, and with RECORD=--record to renew
 # runs/signoff.csv
 RECORD ?=
-.PHONY: signoff-run check-tree check-final final-reports eco-signoff-run eco-checks eco-views
-signoff: signoff-run scan-shift xcheck check-tree check-final final-reports views check-views eco-signoff-run eco-checks eco-views
+.PHONY: signoff-run check-tree check-final final-reports strict-antenna eco-signoff-run eco-checks eco-views eco-strict-antenna
+signoff: signoff-run scan-shift xcheck check-tree check-final final-reports strict-antenna views check-views eco-signoff-run \
+  eco-checks eco-views eco-strict-antenna
 
 signoff-run: gds
 	$(SIGNOFF) run signoff/sts.toml $(RECORD) --out build/signoff/sts
@@ -84,6 +85,16 @@ final-reports: $(FLOW_DIR)/6_final.odb flow/scripts/report_clocks.tcl flow/scrip
 	  > $(FLOW_DIR)/logs/save_image_final.log 2>&1
 	@test -s $(FLOW_DIR)/reports/6_final.png
 	@tail -3 $(FLOW_DIR)/STATUS.txt
+
+# strict antenna deck on the GDS of each revision
+# Each run takes about half an hour.
+STRICT_ANTENNA = $(PIN) $(PYTHON) flow/check/strict_antenna.py --threads $(NUM_CORES)
+
+strict-antenna: $(FLOW_DIR)/6_final.gds
+	$(STRICT_ANTENNA) $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb build/strict_antenna
+
+eco-strict-antenna: $(ECO_DIR)/6_final.gds
+	$(STRICT_ANTENNA) $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.odb build/strict_antenna_eco
 
 clean:
 	rm -rf build/flow build/eco build/signoff

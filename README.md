@@ -112,9 +112,10 @@ These cover what the sign-off command does not. Each was seen to fail on a bad i
 | Clock report | `make final-reports` | skew and insertion by domain, SRAM clock pins, bank `B_CLK` against its capture registers | `runs/route_11_clocks.txt` |
 | Routed timing report | `make final-reports` | the 256 bank read paths at both periods, the macro-path histogram against 0.35 ns, SRAM input hold; timed with the test controls free, as the flow times them, and clk_core also with them held at 0 as in the func mode; extracted as the sign-off command extracts (kit cut resistances, capacitance x1.12 at slow and x0.88 at fast) | `runs/route_11_final_*.txt` |
 | Late-change count | `make eco-count` | cells added, removed, moved and resized; flops, macros, pins, outline and clock tree unchanged | `runs/eco_route_11_count.txt` |
+| Strict antenna | `make strict-antenna`, `make eco-strict-antenna` | the kit's antenna deck with no credit for a diode that only a higher metal joins, on the GDS of each revision: every place over a ratio of 200 is listed with the net at its gate, and a place over 220 fails | 6 places, 3 over 220 (deck run by hand) |
 | Views | `make views check-views` | each hand-off view read back, Liberty arcs within 20 ps of the block's timing | passes for both revisions; port slacks within 0.9 ps at each corner, SPEF read back at each corner |
 
-The kit's stricter antenna deck (`signoff help closing`) was run on the base GDS of route-4, route-6, route-7, route-8 and route-11, not on the late change's GDS. The results and the decision on antenna cells at the SRAM inputs are in `runs/route_6.rst`, `runs/route_7.rst`, `runs/route_8.rst` and `runs/route_11.rst`.
+The kit's stricter antenna deck (`signoff help closing`) was run by hand on the base GDS of route-4, route-6, route-7, route-8 and route-11, not on the late change's GDS. The results and the decision on antenna cells at the SRAM inputs are in `runs/route_6.rst`, `runs/route_7.rst`, `runs/route_8.rst` and `runs/route_11.rst`. It is now a step of `make signoff` on both revisions. Where a place lies inside an SRAM, its net is traced through the SRAM's layout from the gate to the pin, or else the nearest pin is given and marked so. `flow/check/antenna_case.py` writes the bad input: a small layout with two nets at ratios of 239.5 and 209.5, on which the check fails, and with `--diode` a copy with a diode on each net, on which it passes.
 
 ## Layout of the repository
 
