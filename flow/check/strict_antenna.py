@@ -70,9 +70,9 @@ def write_deck(path):
     if not os.path.isfile(kit_deck):
         raise CheckError(f"{kit_deck} not found")
 
-    # The deck credits no diode that only a higher metal joins: the diode flag
-    # is cleared, and each layer's ratio is zero only where a diode is joined
-    # at or below that layer.
+    # These edits clear the deck's diode flag and set a layer's ratio to zero
+    # only where a diode joins the net at or below that layer, so a diode that
+    # only a higher metal joins gets no credit.
     edits = ["-e", r"s/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ \"d\" => diode, var =>/; "
                    r"s/area(#{var})/area(d) > 0.16 ? 0 : &/",
              "-e", f"s|^ *script_dir = .*|script_dir = '{deck_dir}'|"]
@@ -102,7 +102,8 @@ def run_deck(deck, gds, top, report, log_path, threads, timeout):
             raise CheckError(f"klayout timed out after {timeout} s ({log_path})")
     seconds = time.monotonic() - start
 
-    # klayout reports a failing script with exit status 0, so its log is read too.
+    # klayout can exit with status 0 after a script error (a report that it
+    # could not write), so its log is read too.
     errors = [line.strip() for line in open(log_path, errors="replace") if line.startswith("ERROR")]
     if result.returncode != 0:
         raise CheckError(f"klayout exit status {result.returncode} ({log_path})")
@@ -113,23 +114,24 @@ def run_deck(deck, gds, top, report, log_path, threads, timeout):
     return seconds
 
 
-def top_transforms(database, cell, top):
+def placements(layout, cell_index, top_index, known):
+    """Every transformation of a cell into the top cell, in database units."""
     import klayout.db as kdb
 
-    if cell.name() == top:
-        return [kdb.DCplxTrans()]
-    transforms = []
-    for reference in cell.each_reference():
-        parent = database.cell_by_id(reference.parent_cell_id)
-        for upper in top_transforms(database, parent, top):
-            transforms.append(upper * reference.trans)
-    if not transforms:
-        raise CheckError(f"report cell {cell.name()} has no path to {top}")
-    return transforms
+    if cell_index == top_index:
+        return [kdb.ICplxTrans()]
+    if cell_index not in known:
+        found = []
+        for parent in layout.cell(cell_index).each_parent_inst():
+            array = parent.child_inst().cell_inst
+            for upper in placements(layout, parent.parent_cell_index(), top_index, known):
+                found += [upper * element for element in array.each_cplx_trans()]
+        known[cell_index] = found
+    return known[cell_index]
 
 
-def read_markers(report, top):
-    import klayout.db  # noqa: F401, binds the shapes of report values
+def read_markers(report, gds, top):
+    import klayout.db as kdb
     import klayout.rdb as krdb
 
     database = krdb.ReportDatabase("")
@@ -141,24 +143,41 @@ def read_markers(report, top):
         raise CheckError(f"report top cell is {database.top_cell_name!r}, not {top}")
 
     markers = []
+    inside = []
     for item in database.each_item():
         category = database.category_by_id(item.category_id()).name().strip("'")
-        cell = database.cell_by_id(item.cell_id())
+        cell = database.cell_by_id(item.cell_id()).name()
         shapes = []
         values = {}
         for value in item.each_value():
             if value.is_polygon():
                 shapes.append(value.polygon())
             elif value.is_box():
-                shapes.append(value.box())
+                shapes.append(kdb.DPolygon(value.box()))
             elif value.is_float() and value.tag_id:
                 values[database.tag_name(value.tag_id)] = value.float()
         if not shapes:
             raise CheckError(f"{category} marker without a shape in {report}")
-        for transform in top_transforms(database, cell, top):
-            for shape in shapes:
-                markers.append((category, shape.transformed(transform), values))
-    return markers
+        for shape in shapes:
+            (markers if cell == top else inside).append((category, shape, values, cell))
+    if not inside:
+        return [(category, shape, values) for category, shape, values, _ in markers]
+
+    # The report gives a cell one reference only, however often it is placed,
+    # so a marker inside a cell is placed from the GDS at every instance.
+    layout = kdb.Layout()
+    layout.read(gds)
+    known = {}
+    for category, shape, values, cell in inside:
+        if not layout.has_cell(cell) or not layout.has_cell(top):
+            raise CheckError(f"report cell {cell} is not in {gds}")
+        transforms = placements(layout, layout.cell(cell).cell_index(), layout.cell(top).cell_index(), known)
+        if not transforms:
+            raise CheckError(f"report cell {cell} is not placed under {top}")
+        for transform in transforms:
+            placed = shape.to_itype(layout.dbu).transformed(transform).to_dtype(layout.dbu)
+            markers.append((category, placed, values, top))
+    return [(category, shape, values) for category, shape, values, _ in markers]
 
 
 def marker_ratio(category, values):
@@ -354,7 +373,7 @@ def check(arguments):
 
     seconds = run_deck(deck, os.path.abspath(arguments.gds), arguments.top, os.path.abspath(report), log,
                        arguments.threads, arguments.timeout)
-    markers = read_markers(report, arguments.top)
+    markers = read_markers(report, arguments.gds, arguments.top)
 
     # Only the cumulative metal rule has a tolerance. A marker of any other
     # rule fails as it stands.
