@@ -403,7 +403,8 @@ def check(arguments):
         lines.append(f"{len(others) - OTHERS_NAMED} more markers of other rules in {report}")
 
     over = [place for place in listed if place["ratio"] > TOLERANCE]
-    summary = f"strict antenna: {len(listed)} places over {LIMIT:.0f}, {len(over)} over {TOLERANCE:.0f}"
+    noun = "place" if len(listed) == 1 else "places"
+    summary = f"strict antenna: {len(listed)} {noun} over {LIMIT:.0f}, {len(over)} over {TOLERANCE:.0f}"
     if others:
         summary += f", {len(others)} markers of other rules"
     if listed:
