@@ -50,8 +50,8 @@ test ci: model-test mutants flow-ci early check-floorplan xcheck eco-validate
 # runs/signoff.csv
 RECORD ?=
 .PHONY: signoff-run check-tree check-final final-reports strict-antenna eco-signoff-run eco-checks eco-views eco-strict-antenna
-signoff: signoff-run scan-shift xcheck check-tree check-final final-reports strict-antenna views check-views eco-signoff-run \
-  eco-checks eco-views eco-strict-antenna
+signoff: signoff-run flow-reports scan-shift xcheck check-tree check-final final-reports strict-antenna views check-views \
+  eco-signoff-run eco-checks eco-views eco-strict-antenna
 
 signoff-run: gds
 	$(SIGNOFF) run signoff/sts.toml $(RECORD) --out build/signoff/sts
@@ -77,10 +77,13 @@ check-tree: $(FLOW_DIR)/4_cts.odb
 check-final: $(FLOW_DIR)/6_final.odb
 	$(PYTHON) flow/check/check_floorplan.py $(FLOW_DIR)/6_final.odb
 
-final-reports: $(FLOW_DIR)/6_final.odb flow/scripts/report_clocks.tcl flow/scripts/report_final.tcl flow/scripts/parasitics.tcl flow/scripts/spef.tcl
+final-reports: $(FLOW_DIR)/6_final.odb flow/scripts/report_clocks.tcl flow/scripts/report_final.tcl flow/scripts/parasitics.tcl flow/scripts/spef.tcl \
+	  flow/scripts/report_long_nets.py
 	STAGE=6_final $(OPENROAD) flow/scripts/report_clocks.tcl > $(FLOW_DIR)/logs/report_clocks.log 2>&1
 	CORE_PERIOD=8.3333 STAGE=6_final $(OPENROAD) flow/scripts/report_final.tcl > $(FLOW_DIR)/logs/final_8.3333.log 2>&1
 	CORE_PERIOD=8.0128 STAGE=6_final $(OPENROAD) flow/scripts/report_final.tcl > $(FLOW_DIR)/logs/final_8.0128.log 2>&1
+	$(PIN) openroad -python -no_init -no_splash -exit flow/scripts/report_long_nets.py $(FLOW_DIR)/6_final.odb 500 \
+	  > $(FLOW_DIR)/reports/long_nets.txt 2>&1 || { tail -5 $(FLOW_DIR)/reports/long_nets.txt; exit 1; }
 	QT_QPA_PLATFORM=offscreen STAGE=6_final FLOW_DIR=$(FLOW_DIR) $(PIN) openroad -no_init -no_splash -gui flow/scripts/save_image.tcl \
 	  > $(FLOW_DIR)/logs/save_image_final.log 2>&1
 	@test -s $(FLOW_DIR)/reports/6_final.png

@@ -75,7 +75,7 @@ set cell_padding 0
 # placement, the tree and its repair, and global routing (open.tcl), below
 # the 70% that the floorplan check holds, for the cells that routed repair
 # and the late change add; cells move at most this far, in sites and rows.
-set density_limit 66
+set density_limit 64
 set density_displacement {1000 150}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
