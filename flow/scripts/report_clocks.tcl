@@ -276,6 +276,24 @@ foreach clock {clk_core clk_sample} {
 }
 say ""
 
+say "earliest and latest clock pins at the slow corner, with location in um and driving cell"
+foreach clock {clk_core clk_sample} {
+  set rows {}
+  dict for {pin_name sink} [dict get $sinks $clock] {
+    lassign $sink pin edge kind times
+    lappend rows [list [dict get $times slow] $pin_name $pin]
+  }
+  set rows [lsort -real -index 0 $rows]
+  foreach row [concat [lrange $rows 0 2] [lrange $rows end-4 end]] {
+    lassign $row arrival pin_name pin
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    say [format "%-11s %7s  %-60s %6.0f %6.0f  %s" $clock [ns $arrival] $pin_name [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+      [expr {[llength $driver] ? [get_full_name [lindex $driver 0]] : "-"}]]
+  }
+}
+say ""
+
 # bank read clocks
 # The capture registers of a bank are the endpoints of the paths from its
 # B_DOUT pins. B_CLK launches the read and the same clock edge captures it,
