@@ -172,17 +172,19 @@ proc join_fences {} {
 
 # Local density
 # Cells in a 50 um bin whose standard-cell density is over the limit, in
-# percent of the bin's area outside macros, are padded to 100 / limit times
-# their width, so that detailed placement can fit no more than the limit into
-# the bin and moves the rest out; the padding is then taken off. The tree stage put up to 20% more area into the register-dense bins
+# percent of the bin's area outside macros, are padded to 100 / (limit - 4)
+# times their width, so that detailed placement can fit no more than the
+# limit into the bin and moves the rest out; the padding is then taken off. The tree stage put up to 20% more area into the register-dense bins
 # (route-11's base: 92 bins over 70% at the end). Fixed cells stay, and the
-# cells of a bank fence, which is half full, move along it. Up to four passes
-# run, since cells pushed out can fill a neighbouring bin. Returns the number
+# cells of a bank fence, which is half full, move along it. Up to eight
+# passes run, since cells pushed out can fill a neighbouring bin (route-12's
+# first run kept one bin at 71.3% after four passes at a padding of
+# 100 / limit). Returns the number
 # of bins over the limit before.
 proc spread_dense {limit displacement} {
   set first [spread_pass $limit $displacement]
   set over $first
-  for {set pass 1} {$pass < 4 && $over} {incr pass} {
+  for {set pass 1} {$pass < 8 && $over} {incr pass} {
     set over [spread_pass $limit $displacement]
   }
   return $first
@@ -239,7 +241,7 @@ proc spread_pass {limit displacement} {
     }
     incr over
     foreach inst [dict get $members $bin] {
-      set sites [expr {int(ceil([[$inst getMaster] getWidth] / double($site) * (100.0 / $limit - 1.0) / 2.0))}]
+      set sites [expr {int(ceil([[$inst getMaster] getWidth] / double($site) * (100.0 / ($limit - 4) - 1.0) / 2.0))}]
       dict lappend padded $sites $inst
     }
   }
