@@ -10,17 +10,6 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set cells_before [llength [$block getInsts]]
 
-# capture registers
-# The registers fixed under B_DOUT keep their size from here on: one that
-# repair upsized beside a fixed spare cell overlapped it, and legalization
-# stopped (route-12's first run, global routing). Before the tree they must
-# stay free, since the tree builder rewires their clock pins.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

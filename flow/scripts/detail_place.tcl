@@ -19,9 +19,15 @@ check_placement -verbose
 
 # Spare cells are held where they are now. Detailed placement in the tree
 # stages moves dont_touch cells, and spread one module over 60 um.
+# The capture registers, fixed under B_DOUT until now, become movable, so
+# that legalization can make room when repair upsizes one beside a fixed
+# spare cell (route-12b stopped on two such overlaps). Making them dont_touch
+# instead stopped the tree repair, which could not buffer their scan enable.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
+  } elseif {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus PLACED
   }
 }
 
