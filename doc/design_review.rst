@@ -92,3 +92,58 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - A debug read is served only while the block is disabled and idle, and is otherwise refused at once with data 0 and a status flag.
      - bench run ``test=regs``
+
+Release 1.1
+-----------
+
+Release 1.0 passed the sign-off command on both revisions, but five of the project's own targets were missed and three of them had had no attempt at their cause. Release 1.1 respins the base layers with the RTL unchanged. Each row gives route-11's figure, the change, and the run or check that shows the item closed or still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case (route-11)
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The kit's stricter antenna deck found 6 places over a ratio of 200 inside SRAM layouts, 3 over 220 (worst 238.3), and was run only by hand on the base GDS.
+     - high
+     - An ``sg13g2_antennanp`` beside each SRAM signal input and each gate that an SRAM output drives, placed before global routing and joined to its pin's net again after every repair. The deck is a step of ``make signoff`` on the GDS of both revisions.
+     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Open (``signoff/pending``, one attempt).
+   * - P2
+     - ``clk_sample`` skew of 0.572 ns against 0.35 ns after 0.172 ns at the tree stage. Every channel tap stood at the channel's east mouth, 1.5 mm from the ``clk_sample`` pin on the west edge.
+     - medium
+     - Each clock is tapped at the channel mouth nearest its pin. The clock report gives arrivals by subtree and the earliest and latest pins. On route-11's routed database it shows the spread in the spine, not in the channels: from ``u_capture.seq_count`` at the west edge (2.466 ns) to ``u_capture.seg_words`` behind copies of the payload clock gate at (780, 1455) um (3.044 ns).
+     - clock report: route-12 gives 0.236 ns on ``clk_core`` and 0.525 ns on ``clk_sample``. The channels lie within 0.162 ns, and the spread is in the spine, set by two ``u_capture.wr_en`` registers east of the bank block behind a long-wire buffer. Open (``signoff/pending``, one attempt).
+   * - P3
+     - 92 of 1,243 bins of 50 um over 70% density on the final database, worst 96.6% in the band of register-port flops at the north pins, which were packed at 3.84 um into 438 of the 737 um free.
+     - medium
+     - North pins spread over the whole free span (6.24 um pitch, same edge and order). Placement density 0.52, and bins over 64% spread by padded legalization after placement, in the tree stage, before the tree repair and before global routing. The floorplan check judges density at placement (in CI), after the tree and on the final database of both revisions.
+     - floorplan check: route-12 has no bin over 70% at placement (worst 63.7%), after the tree (64.0%) or at the end (65.3%). Closed.
+   * - P4
+     - Bank reads had 0.14 ns of wire and buffer behind ``B_DOUT`` in six banks, and the set of slow banks changed between runs. The pending row held them to 0.35 ns at 8.0128 ns, which is not the specification's bar (0.35 ns at 120 MHz, where they kept 0.639 ns).
+     - low
+     - The 32 capture registers of each bank are fixed under their pins in the two fence rows next to the bank through placement. The placement report gives the pin-to-register length of every bank. The pending row is removed.
+     - placement report and routed report: in route-12 the capture registers lie at most 61.5 um from their pins at placement, no bank has more than 0.003 ns behind ``B_DOUT``, and the reads keep 0.705 ns at 8.3333 ns. Closed.
+   * - P5
+     - One macro path kept 0.337 ns at 8.3333 ns against 0.35 ns (refine SRAM ``A_DOUT[30]`` to ``u_refine.next_word[30]``).
+     - medium
+     - The repair stages time every path to or from an SRAM with 0.1 ns more setup uncertainty, at the registers that capture an SRAM output and at the SRAM clock pins.
+     - routed report at 8.3333 ns: route-12 has none under 0.35 ns, worst 0.486 ns. Closed.
+   * - P6
+     - A dense band of long horizontal wires across the north half of every layout picture from route-4 to route-11 was not named.
+     - low
+     - ``flow/scripts/report_long_nets.py`` lists the nets in the north half with more than 500 um of horizontal wire, with driver, loads, length by layer and the logic at both ends. On route-11's routed database the band is 353 such nets, most of them row 1's datapath, refine to its result stream, and the bank reads to ``u_read``, on Metal5.
+     - ``runs/route_11_long_nets.txt``, and each run's ``long_nets`` report: route-12 has 464 such nets, none on a failing item, and none was shortened. Named.
+   * - P7
+     - The base held no spare cells for the metal-only change that is the next job on this block.
+     - medium
+     - Spare modules of two reset flip-flops and twelve gates on a grid of at most 260 um, inputs tied, outputs open, dont_touch, out of the chains, held by the routed repair and the late change's rounds.
+     - spare placement report, floorplan check (chains), scan shift: route-12 has 52 modules at 259.5 x 241.9 um, 13,398 um2 (1.31% of the placed cells), the farthest register 197.6 um from a module; the chains, the scan shift and the routed repair's guard pass. Closed on the base.
+   * - P8
+     - The ``eco-views`` sub-make did not inherit ``make -o``, and the late change's round status counted 0 nets rerouted after resizing 3 cells.
+     - low
+     - The sub-make is told that the revision's database and GDS are old. The count includes nets whose wires the repair had already removed.
+     - the round status lines of route-12's late change (run record late change on route-12). The sub-make's ``-o`` was not tried with an out-of-date base; in route-12 it rebuilt nothing

@@ -3,7 +3,7 @@ STS estimator integration
 
 The STS estimator (``sts``) is delivered to the chip as a hard block on IHP SG13G2. It is a flat layout of standard cells and twelve SRAMs in a rectangular die of 2,370 x 1,975 um, with its pins on the north, west and east edges and its supply pins on TopMetal1. Its function, ports and registers are given in the STS estimator specification and the STS estimator interface. Two revisions are delivered with the same outline, pins, macro placement and clock tree: the base revision with ``clk_core`` at 120 MHz, and the late-change revision at 124.8 MHz (partition hand-off sheet, Late change).
 
-Figures taken from a layout name their run. Run route-11 is ``make -k signoff`` in a clean clone of commit 6c8cdd5, on the RTL of commit 7e14dd9 (run record route-11). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and its late-change revision SIGNOFF PASS with 30 checks at 8.0128 ns, from the same make. ``signoff run --release`` on the same build passed on both, with 30 and 31 checks, and release 1.0 is declared at that commit. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220). They are listed under Open items.
+Figures taken from a layout name their run. Run route-12 is ``make -k signoff`` in a clean clone of commit b64f502 (release 1.1's flow), on the RTL of commit 7e14dd9 (run record route-12). The sign-off command gave its base revision SIGNOFF PASS with 29 checks. Its late-change revision runs in the same make (run record late change on route-12). The design is not signed off, because the ``clk_sample`` skew misses the project's own target (section Open items), and release 1.1 is not declared. Release 1.0 was route-11, ``make -k signoff`` in a clean clone of commit 6c8cdd5, which gave SIGNOFF PASS on both revisions. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220).
 
 Outline
 -------
@@ -20,7 +20,7 @@ Outline
    * - Macros
      - 12 SRAMs, 1.383 mm2
    * - Standard-cell utilization
-     - 55.5% of the core, macros counted (route-11)
+     - 56.0% of the core, macros counted (route-12)
 
 The outline was fixed at RTL freeze and is held by the locked limits (die area and aspect ratio). It does not change in the late-change revision.
 
@@ -42,9 +42,9 @@ Each signal pin is a rectangle on the die edge, on a routing track of its layer,
    * - north
      - Metal4
      - 115
-     - 3.84 um
+     - 6.24 um
      - 0.2 x 0.8 um
-     - x from 991.68 to 1,429.44 um
+     - x from 854.88 to 1,566.24 um
      - scan, register port, ``clk_reg``, ``rst_reg_n``, ``clk_core``, ``rst_core_n``, code stream
    * - west
      - Metal3
@@ -116,47 +116,47 @@ The clock tree was built once, at the late change's period, and is frozen in the
    * - ``clk_core``
      - slow
      - 5,952
-     - 2.547
-     - 2.811
-     - 2.650
-     - 0.264
+     - 2.447
+     - 2.683
+     - 2.535
+     - 0.236
    * - ``clk_core``
      - fast
      - 5,952
-     - 1.108
-     - 1.219
-     - 1.154
-     - 0.111
+     - 1.067
+     - 1.189
+     - 1.112
+     - 0.122
    * - ``clk_sample``
      - slow
      - 490
-     - 2.462
-     - 3.034
-     - 2.735
-     - 0.572
+     - 2.632
+     - 3.157
+     - 2.847
+     - 0.525
    * - ``clk_sample``
      - fast
      - 490
-     - 1.116
-     - 1.398
-     - 1.188
-     - 0.282
+     - 1.141
+     - 1.453
+     - 1.227
+     - 0.312
    * - ``clk_reg``
      - slow
      - 80
-     - 0.840
-     - 0.908
-     - 0.893
-     - 0.067
+     - 0.904
+     - 0.982
+     - 0.965
+     - 0.078
    * - ``clk_reg``
      - fast
      - 80
-     - 0.366
-     - 0.394
-     - 0.387
+     - 0.392
+     - 0.420
+     - 0.413
      - 0.028
 
-These figures are from the project's clock report of route-11 on its final database. Its parasitics are extracted as the sign-off command extracts them, with the kit's cut resistances and the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. With the SRAM clock pins counted, the skews are unchanged (0.264 ns for ``clk_core`` and 0.572 ns for ``clk_sample`` at the slow corner). The sign-off command's clock check passes, with a clock-pin slew of 75.3 ps at the typical corner. The ``clk_sample`` skew is over the project's own target of 0.35 ns and is listed under Open items. The ``clk_core`` skew meets it.
+These figures are from the project's clock report of route-12 on its final database. Its parasitics are extracted as the sign-off command extracts them, with the kit's cut resistances and the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. With the SRAM clock pins counted, the skews are unchanged (0.236 ns for ``clk_core`` and 0.525 ns for ``clk_sample`` at the slow corner). The sign-off command's clock check passes, with a clock-pin slew of 68.7 ps at the typical corner. The sinks of each bank channel hang from a buffer at the channel's mouth nearest the clock pin: the east mouth for ``clk_core`` and the west mouth for ``clk_sample``. The ``clk_sample`` skew is over the project's own target of 0.35 ns and is listed under Open items. The ``clk_core`` skew meets it.
 
 Crossings
 ---------
@@ -300,12 +300,12 @@ The chip times its side of each port path against the block's mean register arri
      - 0.546
      - 0.369
 
-In the functional mode the sign-off command holds the registers on port paths to within 0.5 ns of this mean (0.75 ns on ``clk_reg``), and in the shift mode to within 1.2 ns. In route-11 they lie within 0.200 ns of it in every mode and corner. At the slow corner of the functional mode the farthest register is 0.200 ns from the mean on ``clk_sample`` and 0.099 ns on ``clk_core``.
+In the functional mode the sign-off command holds the registers on port paths to within 0.5 ns of this mean (0.75 ns on ``clk_reg``), and in the shift mode to within 1.2 ns. In route-11 they lay within 0.200 ns of it in every mode and corner, and in route-12 within 0.168 ns. At the slow corner of the functional mode of route-12 the farthest register is 0.168 ns from the mean on ``clk_sample`` and 0.082 ns on ``clk_core``.
 
 Power
 -----
 
-The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block. The supply pins are the TopMetal1 straps, which run the full height of the die. The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4. The script's output for route-11's final database has the same rows, compared line by line.
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block. The supply pins are the TopMetal1 straps, which run the full height of the die. The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4. The script's output for route-11's and route-12's final databases has the same rows, compared line by line.
 
 ===  ======  =========  ======  ==========  ==========  ============  ===========  ===============
 Net  Use     Layer      Straps  Width (um)  Pitch (um)  First x (um)  Last x (um)  y (um)
@@ -344,7 +344,7 @@ VSS  ground  TopMetal1  31      2.20        75.60       31.36         2299.36   
 
 Signals are routed on Metal2 to Metal5 and clock nets on Metal4 and Metal5. Metal1 carries only the rails and cell pins, and TopMetal1 only the supply straps.
 
-The locked limit on static IR drop is 3% on each rail, with the block fed at its TopMetal1 pins. Because the drops of the chip's grid and the block's grid add, the chip's drop down to these pins comes on top of the block's. The partition hand-off sheet gives the block the whole 3% and names no chip-wide figure to share. In route-11 the block takes 2.34 mV (0.195%) on ``VDD`` and 1.96 mV (0.163%) on ``VSS`` at 79.51 mW, the power of the testbench workload at 120 MHz, with the supply at 1.20 V. On the figure of route-11, a chip that holds each cell to 3% in all can take up to 2.80% on its own grid down to the block's pins.
+The locked limit on static IR drop is 3% on each rail, with the block fed at its TopMetal1 pins. Because the drops of the chip's grid and the block's grid add, the chip's drop down to these pins comes on top of the block's. The partition hand-off sheet gives the block the whole 3% and names no chip-wide figure to share. In route-12 the block takes 1.61 mV (0.134%) on ``VDD`` and 1.62 mV (0.135%) on ``VSS`` at 82.55 mW, the power of the testbench workload at 120 MHz, with the supply at 1.20 V (route-11: 0.195% and 0.163% at 79.51 mW). On the figure of route-12, a chip that holds each cell to 3% in all can take up to 2.86% on its own grid down to the block's pins.
 
 Keep-outs
 ---------
@@ -358,7 +358,7 @@ Inside the block, standard cells are kept 40 um from each SRAM by removing the r
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, on one of eight chains. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-11.
+Every flip-flop of the design is a scan flip-flop, on one of eight chains. The spare flip-flops (section Spare cells) are in none. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-11.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +386,27 @@ Every flip-flop is a scan flip-flop, on one of eight chains. No chain changes cl
 
 In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at 25 MHz (40 ns). ``scan_en`` is also the test enable of the clock gates, which are open while the chains shift. ``scan_mode`` bypasses the reset synchronizers. No chain ends on the first stage of a synchronizer. A chip that joins chains of different domains must add a lockup element between them. In functional operation both controls must be held at 0.
 
-Capture at the shift frequency is not a mode of its own. Its data paths are timed in the functional mode at a shorter period, and with ``scan_mode`` at 1 the reset pins are timed in the shift mode. A shift pattern through all eight chains of the final netlist passes in route-11 (``make scan-shift``).
+Capture at the shift frequency is not a mode of its own. Its data paths are timed in the functional mode at a shorter period, and with ``scan_mode`` at 1 the reset pins are timed in the shift mode. A shift pattern through all eight chains of the final netlist passes in route-11 and route-12 (``make scan-shift``).
 
 The SRAMs' BIST ports are tied off inside the block, and no SRAM test port reaches the pins. All SRAMs can be read through the debug registers (STS estimator interface, section Debug reads).
+
+Spare cells
+-----------
+
+The base layers carry spare modules for a later change made in metal only. A module is placed on each point of a grid of at most 260 x 260 um over the standard-cell area. Points that fall on an SRAM or its 40 um halo move to the nearest placed cells, or are dropped when no register needs them, and modules in the bank channels belong to the fence of the bank beside them. Every register lies within 200 um of a module, centre to centre. In route-12 there are 52 modules at a pitch of 259.5 x 241.9 um, with 13,398 um2 of cells (1.31% of the standard-cell area), and the farthest register lies 197.6 um from its nearest module (placement report ``reports/place_spares.txt``).
+
+Each module contains two flip-flops with reset (``sg13g2_dfrbp_1``) and twelve gates: two NAND2, two NOR2, two inverters, an AND-OR-invert (``sg13g2_a21oi_1``), an XOR2, a 2:1 multiplexer, an AND2, an OR2 and an ``sg13g2_buf_8``. Every input is tied low through the module's own ``sg13g2_tielo`` cells, at most eight inputs to a tie cell, and every output is left open. The reset of each flip-flop is tied low with its clock and data, so an unused flip-flop holds Q at 0 and shows no unknown state in a gate-level simulation. The spare cells are in no scan chain, and no repair step may resize, move or remove them: every spare cell and tie net is dont_touch, the cells are held FIRM after detailed placement, and the routed repair and the late change's rounds stop when a spare has changed. The flip-flops are not sinks of the clock tree, because their clock pins are on tie nets.
+
+Every spare cell is named ``spare_<row>_<column>_<role>``, where row and column index the grid point from the south-west corner, and no other cell or net begins with ``spare_``. The roles are ``flop0``, ``flop1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv0``, ``inv1``, ``a21oi``, ``xor2``, ``mux2``, ``and2``, ``or2`` and ``buf8``. The tie cells are ``spare_<row>_<column>_tie_cell<k>`` and drive the nets ``spare_<row>_<column>_tie<k>``. A script selects the cells of a role with a pattern such as ``get_cells spare_*_flop*`` and takes the module nearest to the logic being changed.
+
+A change clears dont_touch on the spare cells and tie nets that it uses and cuts the wire from the tie cell to each pin it takes. The tie cell goes on holding the module's other inputs.
+
+The clock pin of a spare flip-flop joins a leaf net of the clock tree of its domain (``clk_core``, ``clk_sample`` or ``clk_reg``), taken from a register of that domain near the module, behind the same clock gate where the new register is to be gated with it. The leaf must have fewer than eight sinks, since sign-off holds every net to the kit's fanout limit of 8 and the tree builder fills many leaves to that limit. The added pin loads the leaf, so the skew must be timed again with extracted parasitics. The reset pin joins the synchronized reset of the same domain, most simply the net on ``RESET_B`` of a nearby register of that domain. The data pin takes the new logic, built from the spare gates of the same module where possible. A spare flip-flop is not a scan flip-flop, so a register made from it is not tested by scan.
+
+Antenna cells
+-------------
+
+The SRAM LEFs give antenna gate areas on their inputs (0.201 um2 on ``A_ADDR[6]``, for example), but the flow's antenna check credits the driving cell's diffusion and the kit's deck a diode that only a higher metal joins. Both therefore passed nets whose gates inside an SRAM break the rule of the kit's stricter deck (route-11: 6 places, worst ratio 238.3). An ``sg13g2_antennanp`` is placed beside each SRAM signal input and beside each gate that an SRAM output drives, before global routing (1,115 cells in route-12). Tied SRAM inputs and clock pins have none. Each cell is named after its pin (``antenna_<instance>_<pin>``), and after every repair that puts a buffer on such a net the cell is joined to its pin's net again. The kit's stricter antenna deck, which credits no diode that only a higher metal joins, is run on the GDS of both revisions by ``make strict-antenna`` and ``make eco-strict-antenna``.
 
 Views
 -----
@@ -427,33 +445,24 @@ The views carry the timing of the database they are built from.
 Open items
 ----------
 
-The base revision of route-11 passes every check of the sign-off command. These targets of the project's own are missed there:
+The base revision of route-12 passes every check of the sign-off command and every check of the project's own but two:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (route-11)
+     - Figure (route-12)
      - Target
    * - ``clk_sample`` skew, registers and SRAMs, slow corner (clock report)
-     - 0.572 ns (``clk_core`` meets the target at 0.264 ns)
+     - 0.525 ns (``clk_core`` meets the target at 0.236 ns)
      - 0.35 ns
-   * - bank read paths at 8.0128 ns (routed report)
-     - 0.319 ns of slack, under the reserve in banks 0, 1, 2, 3, 5 and 7
-     - 0.35 ns reserve
-   * - macro paths at 8.3333 ns (routed report)
-     - 1 of 1,130 paths, 0.337 ns from the refine SRAM's ``A_DOUT[30]`` to ``u_refine.next_word[30]``
-     - 0.35 ns of slack
-   * - local standard-cell density, 50 um bins
-     - 92 of 1,243 bins over, worst 96.6% at the north register-port band
-     - 70%
-   * - the kit's stricter antenna deck
-     - 6 places over a ratio of 200, 3 of them over 220, worst 238.3
+   * - the kit's stricter antenna deck on the base GDS
+     - 7 places over a ratio of 200, 2 of them over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5
      - 200, with up to 220 allowed to stand
 
-Three attempts have missed the density target. The third, route-8b, padded every cell by one site in global placement. It brought the count down to 30 bins with a worst bin of 82.2%, but its database failed the sign-off command's setup check by 0.171 ns, so the flow is built without the padding.
+The channel subtrees of ``clk_sample`` lie within 0.162 ns. The whole spread is in the spine of the tree, between ``u_capture.seq_count[0]`` at the west edge (2.632 ns) and two write-enable registers of the capture logic, ``u_capture.wr_en[5]`` and ``wr_en[7]``, placed east of the bank block and reached through a long-wire buffer of the tree (3.157 ns). Without those two the spread is 0.318 ns. A chip that times the block's ``clk_sample`` port registers against the mean arrival is not affected, since the sign-off command holds those within 0.168 ns of it.
 
-The skew targets are met by one clock and missed by the other from run to run: route-8 gave 0.512 ns on ``clk_core`` and 0.339 ns on ``clk_sample``, route-11 0.264 and 0.572 ns, from trees that the tree stage had balanced to about 0.17 ns on global-route parasitics. The spread comes after the tree stage, in routing and the routed repair.
+Route-11's other misses are met in route-12: no macro path is under 0.35 ns at 8.3333 ns (worst 0.486 ns), no 50 um bin is over 70% at placement, after the tree or at the end (worst 65.3%), and the bank reads keep 0.705 ns at 8.3333 ns and 0.385 ns at 8.0128 ns. The bank-read bar of 0.35 ns at 8.0128 ns was the project's, not the specification's, and is no longer held. The stricter antenna deck no longer finds any of route-11's six places, which were on SRAM signal inputs. Its new places are on BIST address inputs that the block ties off, each through its own tie cell about 200 um from the pin. These inputs got no antenna cell, and the deck's rule is not met there. The BIST inputs are never driven in operation, but the rule concerns the gates' exposure during manufacture.
 
 Up to commit c190c50 the clock-tree stage did not repeat from run to run. Each bank's ``B_CLK`` joins one of eight capture leaves that tie at four capture registers each, and the tie was broken in the order of memory addresses. From commit b74feb8 the leaves are ranked by name. Route-11 and a second clean run beside it (route-11b, the same flow with a third routed pass) gave the same bytes for the globally and the detailed-routed databases at 8 threads (run record route-11, section Repeatability).
 
@@ -462,126 +471,126 @@ The late-change revision of route-11 also passes every check of the sign-off com
 Pin positions
 -------------
 
-The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4 and is given unchanged. The script's output for route-11's final database has the same rows, compared line by line. It lists the pins of each edge in order of position, north from west to east, west and east from south to north. The script reads the database named by ``ODB`` (default ``$FLOW_DIR/6_final.odb``) and writes the table to ``$FLOW_DIR/reports/pins.rst``.
+The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-12. The north pins moved in release 1.1, to a pitch of 6.24 um over the whole free span between the result SRAM's and the code SRAM's halos, in the same order on the same edge. The west and east rows equal those of route-4 and route-11, compared line by line. The table lists the pins of each edge in order of position, north from west to east, west and east from south to north. The script reads the database named by ``ODB`` (default ``$FLOW_DIR/6_final.odb``) and writes the table to ``$FLOW_DIR/reports/pins.rst``.
 
 =============  =========  =====  ======  =======  =======
 Pin            Direction  Edge   Layer   x (um)   y (um)
 =============  =========  =====  ======  =======  =======
-scan_en        input      north  Metal4  991.68   1974.60
-scan_mode      input      north  Metal4  995.52   1974.60
-scan_in[0]     input      north  Metal4  999.36   1974.60
-scan_in[1]     input      north  Metal4  1003.20  1974.60
-scan_in[2]     input      north  Metal4  1007.04  1974.60
-scan_in[3]     input      north  Metal4  1010.88  1974.60
-scan_in[4]     input      north  Metal4  1014.72  1974.60
-scan_in[5]     input      north  Metal4  1018.56  1974.60
-scan_in[6]     input      north  Metal4  1022.40  1974.60
-scan_in[7]     input      north  Metal4  1026.24  1974.60
-scan_out[0]    output     north  Metal4  1030.08  1974.60
-scan_out[1]    output     north  Metal4  1033.92  1974.60
-scan_out[2]    output     north  Metal4  1037.76  1974.60
-scan_out[3]    output     north  Metal4  1041.60  1974.60
-scan_out[4]    output     north  Metal4  1045.44  1974.60
-scan_out[5]    output     north  Metal4  1049.28  1974.60
-scan_out[6]    output     north  Metal4  1053.12  1974.60
-scan_out[7]    output     north  Metal4  1056.96  1974.60
-rst_reg_n      input      north  Metal4  1060.80  1974.60
-clk_reg        input      north  Metal4  1064.64  1974.60
-reg_req        input      north  Metal4  1068.48  1974.60
-reg_we         input      north  Metal4  1072.32  1974.60
-reg_addr[0]    input      north  Metal4  1076.16  1974.60
-reg_addr[1]    input      north  Metal4  1080.00  1974.60
-reg_addr[2]    input      north  Metal4  1083.84  1974.60
-reg_addr[3]    input      north  Metal4  1087.68  1974.60
-reg_addr[4]    input      north  Metal4  1091.52  1974.60
-reg_addr[5]    input      north  Metal4  1095.36  1974.60
-reg_addr[6]    input      north  Metal4  1099.20  1974.60
-reg_addr[7]    input      north  Metal4  1103.04  1974.60
-reg_wdata[0]   input      north  Metal4  1106.88  1974.60
-reg_wdata[1]   input      north  Metal4  1110.72  1974.60
-reg_wdata[2]   input      north  Metal4  1114.56  1974.60
-reg_wdata[3]   input      north  Metal4  1118.40  1974.60
-reg_wdata[4]   input      north  Metal4  1122.24  1974.60
-reg_wdata[5]   input      north  Metal4  1126.08  1974.60
-reg_wdata[6]   input      north  Metal4  1129.92  1974.60
-reg_wdata[7]   input      north  Metal4  1133.76  1974.60
-reg_wdata[8]   input      north  Metal4  1137.60  1974.60
-reg_wdata[9]   input      north  Metal4  1141.44  1974.60
-reg_wdata[10]  input      north  Metal4  1145.28  1974.60
-reg_wdata[11]  input      north  Metal4  1149.12  1974.60
-reg_wdata[12]  input      north  Metal4  1152.96  1974.60
-reg_wdata[13]  input      north  Metal4  1156.80  1974.60
-reg_wdata[14]  input      north  Metal4  1160.64  1974.60
-reg_wdata[15]  input      north  Metal4  1164.48  1974.60
-reg_wdata[16]  input      north  Metal4  1168.32  1974.60
-reg_wdata[17]  input      north  Metal4  1172.16  1974.60
-reg_wdata[18]  input      north  Metal4  1176.00  1974.60
-reg_wdata[19]  input      north  Metal4  1179.84  1974.60
-reg_wdata[20]  input      north  Metal4  1183.68  1974.60
-reg_wdata[21]  input      north  Metal4  1187.52  1974.60
-reg_wdata[22]  input      north  Metal4  1191.36  1974.60
-reg_wdata[23]  input      north  Metal4  1195.20  1974.60
-reg_wdata[24]  input      north  Metal4  1199.04  1974.60
-reg_wdata[25]  input      north  Metal4  1202.88  1974.60
-reg_wdata[26]  input      north  Metal4  1206.72  1974.60
+scan_en        input      north  Metal4  854.88   1974.60
+scan_mode      input      north  Metal4  861.12   1974.60
+scan_in[0]     input      north  Metal4  867.36   1974.60
+scan_in[1]     input      north  Metal4  873.60   1974.60
+scan_in[2]     input      north  Metal4  879.84   1974.60
+scan_in[3]     input      north  Metal4  886.08   1974.60
+scan_in[4]     input      north  Metal4  892.32   1974.60
+scan_in[5]     input      north  Metal4  898.56   1974.60
+scan_in[6]     input      north  Metal4  904.80   1974.60
+scan_in[7]     input      north  Metal4  911.04   1974.60
+scan_out[0]    output     north  Metal4  917.28   1974.60
+scan_out[1]    output     north  Metal4  923.52   1974.60
+scan_out[2]    output     north  Metal4  929.76   1974.60
+scan_out[3]    output     north  Metal4  936.00   1974.60
+scan_out[4]    output     north  Metal4  942.24   1974.60
+scan_out[5]    output     north  Metal4  948.48   1974.60
+scan_out[6]    output     north  Metal4  954.72   1974.60
+scan_out[7]    output     north  Metal4  960.96   1974.60
+rst_reg_n      input      north  Metal4  967.20   1974.60
+clk_reg        input      north  Metal4  973.44   1974.60
+reg_req        input      north  Metal4  979.68   1974.60
+reg_we         input      north  Metal4  985.92   1974.60
+reg_addr[0]    input      north  Metal4  992.16   1974.60
+reg_addr[1]    input      north  Metal4  998.40   1974.60
+reg_addr[2]    input      north  Metal4  1004.64  1974.60
+reg_addr[3]    input      north  Metal4  1010.88  1974.60
+reg_addr[4]    input      north  Metal4  1017.12  1974.60
+reg_addr[5]    input      north  Metal4  1023.36  1974.60
+reg_addr[6]    input      north  Metal4  1029.60  1974.60
+reg_addr[7]    input      north  Metal4  1035.84  1974.60
+reg_wdata[0]   input      north  Metal4  1042.08  1974.60
+reg_wdata[1]   input      north  Metal4  1048.32  1974.60
+reg_wdata[2]   input      north  Metal4  1054.56  1974.60
+reg_wdata[3]   input      north  Metal4  1060.80  1974.60
+reg_wdata[4]   input      north  Metal4  1067.04  1974.60
+reg_wdata[5]   input      north  Metal4  1073.28  1974.60
+reg_wdata[6]   input      north  Metal4  1079.52  1974.60
+reg_wdata[7]   input      north  Metal4  1085.76  1974.60
+reg_wdata[8]   input      north  Metal4  1092.00  1974.60
+reg_wdata[9]   input      north  Metal4  1098.24  1974.60
+reg_wdata[10]  input      north  Metal4  1104.48  1974.60
+reg_wdata[11]  input      north  Metal4  1110.72  1974.60
+reg_wdata[12]  input      north  Metal4  1116.96  1974.60
+reg_wdata[13]  input      north  Metal4  1123.20  1974.60
+reg_wdata[14]  input      north  Metal4  1129.44  1974.60
+reg_wdata[15]  input      north  Metal4  1135.68  1974.60
+reg_wdata[16]  input      north  Metal4  1141.92  1974.60
+reg_wdata[17]  input      north  Metal4  1148.16  1974.60
+reg_wdata[18]  input      north  Metal4  1154.40  1974.60
+reg_wdata[19]  input      north  Metal4  1160.64  1974.60
+reg_wdata[20]  input      north  Metal4  1166.88  1974.60
+reg_wdata[21]  input      north  Metal4  1173.12  1974.60
+reg_wdata[22]  input      north  Metal4  1179.36  1974.60
+reg_wdata[23]  input      north  Metal4  1185.60  1974.60
+reg_wdata[24]  input      north  Metal4  1191.84  1974.60
+reg_wdata[25]  input      north  Metal4  1198.08  1974.60
+reg_wdata[26]  input      north  Metal4  1204.32  1974.60
 reg_wdata[27]  input      north  Metal4  1210.56  1974.60
-reg_wdata[28]  input      north  Metal4  1214.40  1974.60
-reg_wdata[29]  input      north  Metal4  1218.24  1974.60
-reg_wdata[30]  input      north  Metal4  1222.08  1974.60
-reg_wdata[31]  input      north  Metal4  1225.92  1974.60
-reg_ack        output     north  Metal4  1229.76  1974.60
-reg_rdata[0]   output     north  Metal4  1233.60  1974.60
-reg_rdata[1]   output     north  Metal4  1237.44  1974.60
-reg_rdata[2]   output     north  Metal4  1241.28  1974.60
-reg_rdata[3]   output     north  Metal4  1245.12  1974.60
-reg_rdata[4]   output     north  Metal4  1248.96  1974.60
-reg_rdata[5]   output     north  Metal4  1252.80  1974.60
-reg_rdata[6]   output     north  Metal4  1256.64  1974.60
-reg_rdata[7]   output     north  Metal4  1260.48  1974.60
-reg_rdata[8]   output     north  Metal4  1264.32  1974.60
-reg_rdata[9]   output     north  Metal4  1268.16  1974.60
-reg_rdata[10]  output     north  Metal4  1272.00  1974.60
-reg_rdata[11]  output     north  Metal4  1275.84  1974.60
-reg_rdata[12]  output     north  Metal4  1279.68  1974.60
-reg_rdata[13]  output     north  Metal4  1283.52  1974.60
-reg_rdata[14]  output     north  Metal4  1287.36  1974.60
-reg_rdata[15]  output     north  Metal4  1291.20  1974.60
-reg_rdata[16]  output     north  Metal4  1295.04  1974.60
-reg_rdata[17]  output     north  Metal4  1298.88  1974.60
-reg_rdata[18]  output     north  Metal4  1302.72  1974.60
-reg_rdata[19]  output     north  Metal4  1306.56  1974.60
-reg_rdata[20]  output     north  Metal4  1310.40  1974.60
-reg_rdata[21]  output     north  Metal4  1314.24  1974.60
-reg_rdata[22]  output     north  Metal4  1318.08  1974.60
-reg_rdata[23]  output     north  Metal4  1321.92  1974.60
-reg_rdata[24]  output     north  Metal4  1325.76  1974.60
-reg_rdata[25]  output     north  Metal4  1329.60  1974.60
-reg_rdata[26]  output     north  Metal4  1333.44  1974.60
-reg_rdata[27]  output     north  Metal4  1337.28  1974.60
-reg_rdata[28]  output     north  Metal4  1341.12  1974.60
-reg_rdata[29]  output     north  Metal4  1344.96  1974.60
-reg_rdata[30]  output     north  Metal4  1348.80  1974.60
-reg_rdata[31]  output     north  Metal4  1352.64  1974.60
-rst_core_n     input      north  Metal4  1356.48  1974.60
-clk_core       input      north  Metal4  1360.32  1974.60
-code_valid     input      north  Metal4  1364.16  1974.60
-code_ready     output     north  Metal4  1368.00  1974.60
-code_data[0]   input      north  Metal4  1371.84  1974.60
-code_data[1]   input      north  Metal4  1375.68  1974.60
-code_data[2]   input      north  Metal4  1379.52  1974.60
-code_data[3]   input      north  Metal4  1383.36  1974.60
-code_data[4]   input      north  Metal4  1387.20  1974.60
-code_data[5]   input      north  Metal4  1391.04  1974.60
-code_data[6]   input      north  Metal4  1394.88  1974.60
-code_data[7]   input      north  Metal4  1398.72  1974.60
-code_data[8]   input      north  Metal4  1402.56  1974.60
-code_data[9]   input      north  Metal4  1406.40  1974.60
-code_data[10]  input      north  Metal4  1410.24  1974.60
-code_data[11]  input      north  Metal4  1414.08  1974.60
-code_data[12]  input      north  Metal4  1417.92  1974.60
-code_data[13]  input      north  Metal4  1421.76  1974.60
-code_data[14]  input      north  Metal4  1425.60  1974.60
-code_data[15]  input      north  Metal4  1429.44  1974.60
+reg_wdata[28]  input      north  Metal4  1216.80  1974.60
+reg_wdata[29]  input      north  Metal4  1223.04  1974.60
+reg_wdata[30]  input      north  Metal4  1229.28  1974.60
+reg_wdata[31]  input      north  Metal4  1235.52  1974.60
+reg_ack        output     north  Metal4  1241.76  1974.60
+reg_rdata[0]   output     north  Metal4  1248.00  1974.60
+reg_rdata[1]   output     north  Metal4  1254.24  1974.60
+reg_rdata[2]   output     north  Metal4  1260.48  1974.60
+reg_rdata[3]   output     north  Metal4  1266.72  1974.60
+reg_rdata[4]   output     north  Metal4  1272.96  1974.60
+reg_rdata[5]   output     north  Metal4  1279.20  1974.60
+reg_rdata[6]   output     north  Metal4  1285.44  1974.60
+reg_rdata[7]   output     north  Metal4  1291.68  1974.60
+reg_rdata[8]   output     north  Metal4  1297.92  1974.60
+reg_rdata[9]   output     north  Metal4  1304.16  1974.60
+reg_rdata[10]  output     north  Metal4  1310.40  1974.60
+reg_rdata[11]  output     north  Metal4  1316.64  1974.60
+reg_rdata[12]  output     north  Metal4  1322.88  1974.60
+reg_rdata[13]  output     north  Metal4  1329.12  1974.60
+reg_rdata[14]  output     north  Metal4  1335.36  1974.60
+reg_rdata[15]  output     north  Metal4  1341.60  1974.60
+reg_rdata[16]  output     north  Metal4  1347.84  1974.60
+reg_rdata[17]  output     north  Metal4  1354.08  1974.60
+reg_rdata[18]  output     north  Metal4  1360.32  1974.60
+reg_rdata[19]  output     north  Metal4  1366.56  1974.60
+reg_rdata[20]  output     north  Metal4  1372.80  1974.60
+reg_rdata[21]  output     north  Metal4  1379.04  1974.60
+reg_rdata[22]  output     north  Metal4  1385.28  1974.60
+reg_rdata[23]  output     north  Metal4  1391.52  1974.60
+reg_rdata[24]  output     north  Metal4  1397.76  1974.60
+reg_rdata[25]  output     north  Metal4  1404.00  1974.60
+reg_rdata[26]  output     north  Metal4  1410.24  1974.60
+reg_rdata[27]  output     north  Metal4  1416.48  1974.60
+reg_rdata[28]  output     north  Metal4  1422.72  1974.60
+reg_rdata[29]  output     north  Metal4  1428.96  1974.60
+reg_rdata[30]  output     north  Metal4  1435.20  1974.60
+reg_rdata[31]  output     north  Metal4  1441.44  1974.60
+rst_core_n     input      north  Metal4  1447.68  1974.60
+clk_core       input      north  Metal4  1453.92  1974.60
+code_valid     input      north  Metal4  1460.16  1974.60
+code_ready     output     north  Metal4  1466.40  1974.60
+code_data[0]   input      north  Metal4  1472.64  1974.60
+code_data[1]   input      north  Metal4  1478.88  1974.60
+code_data[2]   input      north  Metal4  1485.12  1974.60
+code_data[3]   input      north  Metal4  1491.36  1974.60
+code_data[4]   input      north  Metal4  1497.60  1974.60
+code_data[5]   input      north  Metal4  1503.84  1974.60
+code_data[6]   input      north  Metal4  1510.08  1974.60
+code_data[7]   input      north  Metal4  1516.32  1974.60
+code_data[8]   input      north  Metal4  1522.56  1974.60
+code_data[9]   input      north  Metal4  1528.80  1974.60
+code_data[10]  input      north  Metal4  1535.04  1974.60
+code_data[11]  input      north  Metal4  1541.28  1974.60
+code_data[12]  input      north  Metal4  1547.52  1974.60
+code_data[13]  input      north  Metal4  1553.76  1974.60
+code_data[14]  input      north  Metal4  1560.00  1974.60
+code_data[15]  input      north  Metal4  1566.24  1974.60
 smp_data[0]    input      west   Metal3  0.40     520.38
 smp_data[1]    input      west   Metal3  0.40     525.42
 smp_data[2]    input      west   Metal3  0.40     530.46

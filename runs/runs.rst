@@ -224,6 +224,66 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 0 router markers; DRC not reached
      - not read
      - not read
+   * - route-11r
+     - 4db372a, a rebuild of route-11's flow (CPUs 0-7)
+     - detailed route; stage log equal to route-11's through global routing; stopped in the routed repair, its routed database kept for the long-net and clock-subtree reports
+     - 2370 x 1975
+     - not read
+     - not read
+     - -0.034 ns (5_1_grt)
+     - -0.183 ns (5_1_grt)
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+   * - route-12a
+     - working tree ahead of 5a7572a (trial, CPUs 8-14)
+     - global route; then detailed route by hand
+     - 2370 x 1975
+     - not read
+     - not read
+     - -0.067 ns (5_1_grt, macro-path margin included)
+     - -0.181 ns (5_1_grt)
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+   * - route-12b
+     - d604805 (clean clone)
+     - stopped at global routing: two fixed cells overlapped (DPL-0033)
+     - 2370 x 1975
+     - -0.009 ns (placement)
+     - not read
+     - -0.052 ns (4_cts)
+     - +0.064 ns (4_cts)
+     - not routed
+     - not routed
+     - 1.027 mm2 (placement)
+     - 53.3% (placement)
+   * - route-12 (release 1.1 run)
+     - b64f502 (clean clone, one uninterrupted make -k signoff)
+     - GDS and sign-off, SIGNOFF PASS, --release PASS; late change in the same make (``eco_route_12.rst``)
+     - 2370 x 1975
+     - +0.279 ns (sign-off, extracted)
+     - 0
+     - -0.041 ns (routed report, before the late change)
+     - +0.001 ns, passes at every corner (sign-off)
+     - 0
+     - 0 router markers; KLayout main rules clean
+     - 1.148 mm2
+     - 56.0%
+   * - route-12c
+     - 9d73dd3, b64f502 with density spread ahead of the repairs (side branch, CPUs 8-14)
+     - GDS; sign-off running at the time of this row
+     - 2370 x 1975
+     - not read
+     - not read
+     - -0.000 ns (4_cts), -0.097 ns (5_1_grt)
+     - +0.069 ns (4_cts), -0.085 ns (5_1_grt)
+     - 0
+     - 0 router markers
+     - not read
+     - not read
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
@@ -250,7 +310,7 @@ The ``ROWS = 2`` row is the floorplan stage's log of the frozen RTL (commit 7e14
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, that of route-11 and route-11b in ``route_11.rst`` and ``eco_route_11.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, that of route-11 and route-11b in ``route_11.rst`` and ``eco_route_11.rst``, that of route-11r in ``route_11_long_nets.txt`` and ``route_11_clock_subtrees.txt``, that of route-12a and route-12b in ``route_12a.rst``, that of route-12 and route-12c in ``route_12.rst`` and ``eco_route_12.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
 
 Last RTL changes before freeze
 ------------------------------

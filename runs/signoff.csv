@@ -1,20 +1,20 @@
 name,figure,value
 sts,bench_segment_cycles,31614
 sts,bench_turnaround_cycles,50
-sts,cell_area_um2,1.12363e+06
+sts,cell_area_um2,1.14837e+06
 sts,core_area_um2,4.51852e+06
 sts,die_area_um2,4.68075e+06
 sts,die_aspect,1.2
-sts,excepted_endpoints,7822
+sts,excepted_endpoints,7818
 sts,exceptions,32
-sts,hold_slack_ns,0.050258
+sts,hold_slack_ns,0.000929
 sts,max_delays_ns,81.3461
 sts,period_ns,8.3333
-sts,power_mw,79.5061
-sts,setup_slack_ns,0.337382
+sts,power_mw,82.5531
+sts,setup_slack_ns,0.279109
 sts,synth_cells,121224
-sts,timed_endpoints,34746
-sts,wire_length_um,4.42804e+06
+sts,timed_endpoints,34780
+sts,wire_length_um,4.77622e+06
 sts_eco,bench_segment_cycles,31614
 sts_eco,bench_turnaround_cycles,50
 sts_eco,cell_area_um2,1.12386e+06

@@ -2,51 +2,66 @@
 
 `sts` estimates the residual carrier offset of one STS segment by maximum likelihood and re-estimates its 32-tap channel impulse response, for secure 802.15.4z ranging in a UWB anchor. A segment of 16,384 samples is captured into eight two-port banks on the 124.8 MHz sample clock. Two hypothesis rows then derotate and correlate it with the STS code over a 16-point grid, up to six refine steps and a final pass, and the offset, metrics and both CIRs leave on a 70-word result frame. The block is flat on IHP SG13G2, with 12 SRAMs, a 120 MHz core clock and a later timing ECO to 124.8 MHz.
 
-![routed layout of the base revision, run route-11](runs/route_11.png)
+![routed layout of the base revision, run route-12](runs/route_12.png)
 
-Both revisions pass the sign-off command, from one uninterrupted `make -k signoff` on a clean checkout, and `signoff run --release` passed on both. **Release 1.0 is declared** at commit 6c8cdd5 (section Release). Not every target of the project's own is met: the project's floorplan check fails on local density, and four other targets of its own are missed (below); the make ends with an error from the floorplan check's density item, on both revisions.
+Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin, and local density held at every stage. Run route-12 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8 FLOW_CPUS=0-7` in a clean clone of commit b64f502, with an empty build folder and HOME (`runs/route_12.rst`).
 
-- Base revision, 120 MHz: run route-11 is one uninterrupted `make -k signoff RECORD=--record` in a clean clone of commit 6c8cdd5, with an empty build folder and HOME, 8 threads. It gave SIGNOFF PASS for `signoff/sts.toml` in both modes, with 29 checks passed. `signoff run --release` on the same build passed with 30 checks, record among them (`runs/route_11.rst`).
-- Late change, 124.8 MHz: in the same make, rounds 1 and 2 ran on a copy of the routed base, and the late change's sign-off gave SIGNOFF PASS for `signoff/sts_eco.toml`, with 30 checks passed, at `clk_core` 8.0128 ns. `signoff run --release` on it afterwards, in the same clone, passed with 31 checks, record among them (`runs/eco_route_11.rst`).
+**The design is not signed off, and release 1.1 is not declared.** The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause so far (see Open items): the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna`. The late change to 124.8 MHz runs on route-12's base in the same make; its figures are in `runs/eco_route_12.rst` once it has finished.
 
-The missed targets of the project's own stand in `signoff/pending` with their figures and causes: the `clk_sample` skew, local density (three attempts), the bank read reserve at 8.0128 ns, the macro-path margin at 8.3333 ns and the stricter antenna deck.
+- Base revision, 120 MHz: SIGNOFF PASS for `signoff/sts.toml` in both modes, 29 checks (`runs/route_12_signoff.txt`). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks (`runs/route_12_release.txt`).
+- Late change, 124.8 MHz: rounds 1 and 2 on a copy of route-12's routed base in the same make (`runs/eco_route_12.rst`). Route-12's base keeps -0.041 ns at 8.0128 ns before them.
 
 ## Targets and results
 
-Figures are from route-11 (commit 6c8cdd5, RTL of commit 7e14dd9), base revision unless the row says otherwise. `runs/runs.rst` lists every run with its commit.
+Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision unless the row says otherwise, with route-11 (release 1.0) beside them. `runs/runs.rst` lists every run with its commit.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks; `--release` PASS, 30 checks | `runs/route_11_signoff.txt`, `runs/route_11_release.txt` |
-| Routed setup and hold, every corner, both modes | no negative slack | met; setup WNS +0.337 ns at 8.3333 ns (slow), hold WNS +0.050 ns (fast) | sign-off |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over | sign-off |
-| Ports without a buffer | none | 0 | sign-off |
-| Clock pin slew, typical | at most 150 ps | 75.3 ps | sign-off |
-| Port-register skew | at most 0.5 ns (clk_reg 0.75 ns) | 0.200 ns | sign-off |
-| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.264 ns met / 0.572 ns missed (route-8: 0.512 / 0.339 ns) | clock report, `runs/route_11_clocks.txt` |
-| Insertion delay, clk_core, slow | about 2.5 ns or less | 2.547 to 2.811 ns, mean 2.650 ns | clock report |
-| Bank read paths (256) at 8.0128 ns | at least 0.35 ns | 0.319 ns, missed in banks 0, 1, 2, 3, 5 and 7 (0.639 ns at 8.3333 ns) | `runs/route_11_final_8.0128.txt` |
-| Macro paths at 8.3333 ns | none under 0.35 ns | 1 of 1,130 under, 0.337 ns | `runs/route_11_final_8.3333.txt` |
-| SRAM input hold, slow / fast | no negative slack | +0.154 / +0.050 ns with 950 delay cells | routed report |
-| Local placement density, 50 um bins | at most 70% | 92 of 1,243 bins over, worst 96.6%; route-8b 30 bins, worst 82.2%, with a sign-off miss | floorplan check on the final database |
-| Stricter antenna deck | ratio at most 200, up to 220 may stand | 6 places over 200, 3 over 220, worst 238.3 | `runs/route_11.rst` |
-| Throughput, last sample to accepted `res_last` | at most 33,000 core cycles | 31,614 | bench `test=workload` |
-| Refine turnaround | at most 100 cycles | 50 | bench `test=workload` |
-| Standard cells | about 31,000 (estimate), ceiling 62,000 | 58,466 after synthesis, buffers and ties aside | synthesis |
-| Utilization | 56% | 55.5% (cells 1.124 mm2, macros 1.383 mm2, core 4.519 mm2) | sign-off, floorplan check |
-| Outline | 2,370 x 1,975 um (locked goal) | 2,370 x 1,975 um | sign-off goals |
-| Power, workload at 120 MHz | reported | 79.5 mW | sign-off |
-| Static IR drop | at most 3% | 0.195% (VDD), 0.163% (VSS) | sign-off |
-| **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks; `--release` PASS, 31 checks | `runs/eco_route_11_signoff.txt`, `runs/eco_route_11_release.txt` |
-| Late change: setup and hold at 8.0128 ns | no negative slack | met; setup WNS +0.054 ns (slow), hold WNS +0.050 ns (fast) | sign-off |
-| Late change: disturbance | at most 1,500 cells added or moved | 13 (4 added, 9 moved), the same by sign-off and by the project's count | `runs/eco_route_11_count.txt` |
-| Late change: frozen netlist, tree, pins, outline | unchanged | frozen and equiv pass; flops, macros, pins and 2,392 tree cells unchanged | sign-off, count |
-| Late change: power, workload at 124.8 MHz | reported | 82.0 mW | sign-off |
-| Late change: bank read paths / macro paths at 8.0128 ns | reported after each round | after round 2: 0.319 ns, missed in banks 0, 1, 2, 3, 5 and 7; 33 macro paths under 0.35 ns, worst 0.054 ns. After round 1 (report run by hand on its database): 0.319 ns; 35 under, worst 0.031 ns | `runs/eco_route_11_final_8.0128.txt`, `runs/eco_route_11_round_1_final_8.0128.txt` |
+| Target | Specification | Route-12 | Route-11 | Source |
+|---|---|---|---|---|
+| Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks | PASS, 29 checks | `runs/route_12_signoff.txt` |
+| Routed setup and hold, every corner, both modes | no negative slack | met; setup +0.279 ns at 8.3333 ns (slow), hold +0.001 ns (fast) | +0.337 / +0.050 ns | sign-off |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over | 0 | sign-off |
+| Clock pin slew, typical | at most 150 ps | 68.7 ps | 75.3 ps | sign-off |
+| Port-register skew | at most 0.5 ns (clk_reg 0.75 ns) | 0.168 ns | 0.200 ns | sign-off |
+| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.236 ns met / **0.525 ns missed** | 0.264 / 0.572 ns | clock report, `runs/route_12_clocks.txt` |
+| Macro paths at 8.3333 ns | none under 0.35 ns | 0 of 1,130 under, worst 0.486 ns | 1 under, 0.337 ns | `runs/route_12_final_8.3333.txt` |
+| Bank read paths (256) at 8.3333 ns | at least 0.35 ns | 0.705 ns, wire behind `B_DOUT` at most 0.003 ns | 0.639 ns, wire up to 0.152 ns | same |
+| SRAM input hold, slow / fast | no negative slack | +0.064 / +0.001 ns with 724 delay cells | +0.154 / +0.050 ns, 950 | routed report |
+| Local placement density, 50 um bins | at most 70% at placement, after the tree and at the end | 0 bins over at each; worst 63.7%, 64.0% and 65.3% | 92 bins over at the end, worst 96.6% | floorplan check |
+| Stricter antenna deck, base GDS | no place over 200, none over 220 | **7 over 200, 2 over 220, worst 230.8, all on tied BIST address pins; missed** | 6 over 200, 3 over 220 | `runs/route_12_strict_antenna.txt` |
+| Spare cells | every register within about 200 um of a module, about 1.5% of the cell area | 52 modules, pitch 259.5 x 241.9 um, 13,398 um2 (1.31%), farthest register 197.6 um | none | `runs/route_12_spares.txt` |
+| Throughput, last sample to accepted `res_last` | at most 33,000 core cycles | 31,614 | 31,614 | bench `test=workload` |
+| Refine turnaround | at most 100 cycles | 50 | 50 | bench `test=workload` |
+| Standard cells | about 31,000 (estimate), ceiling 62,000 | 58,466 after synthesis, buffers and ties aside | the same | synthesis |
+| Utilization | 56% | 56.0% (cells 1.148 mm2, macros 1.383 mm2, core 4.519 mm2) | 55.5% | sign-off, floorplan check |
+| Outline | 2,370 x 1,975 um (locked goal) | 2,370 x 1,975 um | the same | sign-off goals |
+| Power, workload at 120 MHz | reported | 82.6 mW | 79.5 mW | sign-off |
+| Static IR drop | at most 3% | 0.134% (VDD), 0.135% (VSS) | 0.195% / 0.163% | sign-off |
 
-## Release
+## Open items
 
-Release 1.0 is declared at commit 6c8cdd5. Run route-11 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8` in a clean clone of that commit, with an empty build folder and HOME, on 8 threads (about 3 hours 15 minutes). It built both revisions to GDS, gave SIGNOFF PASS for `signoff/sts.toml` (29 checks) and for `signoff/sts_eco.toml` (30 checks), ran the project's own checks on both (all passed but local density), and built and read back the views of both. `signoff run --release` then passed in the same clone on both configurations: 30 checks for the base and 31 for the late change, record among them (`runs/route_11_release.txt`, `runs/eco_route_11_release.txt`). The release's figures are those of the table above.
+The items below stand in `signoff/pending` with their figures and causes.
+
+- **`clk_sample` skew**, 0.525 ns at the slow corner against 0.35 ns. The clock report now gives arrivals by subtree: the two channel subtrees lie within 0.162 and 0.031 ns, and the whole spread is in the spine, from `u_capture.seq_count[0]` at the west edge (2.632 ns) to `u_capture.wr_en[5]` and `wr_en[7]`, two registers east of the bank block at about (1,600, 460) um, fed through a long-wire buffer of the tree (3.157 ns). Without those two the spread is 0.318 ns. Release 1.1's attempt put each channel tap at the mouth nearest its clock pin, as the cause was first stated; it tightened the channels but not the spine. The next attempt is at these far registers of the spine, for instance a placement region that keeps `u_capture` west of the bank block's east edge.
+- **Stricter antenna deck**, 7 places over a ratio of 200 on the base GDS, 2 over 220 (worst 230.8), every one on a tied BIST address pin of bank 0, 3 or 5 (`B_BIST_ADDR[4]` to `[6]`, `A_BIST_ADDR[5]`), each tied by its own `sg13g2_tielo` through 190 to 225 um of wire (`runs/route_12_strict_antenna.txt`). The antenna cells of release 1.1 went to SRAM signal inputs and SRAM-driven gates only, since route-3's cells on tied inputs too had overflowed global routing, and none of route-11's six places, all on signal inputs, is left. The next attempt puts a cell on the tied inputs as well, or places each tie cell at its pin.
+
+## Release 1.1 (not declared)
+
+The RTL, outline, macro placement and supplies are those of release 1.0. What changed in the base layers, each at the cause that route-11 showed:
+
+- Antenna cells: an `sg13g2_antennanp` beside each SRAM signal input and each gate that an SRAM output drives, placed before global routing (1,115 in route-12's final database), and joined to its pin's net again after every repair that buffers such a net. Route-3 had tried this with tied inputs included and overflowed global routing; route-12 routed with no overflow and no violation. The kit's stricter antenna deck is now a step of `make signoff` on the GDS of both revisions.
+- Spare cells: 52 modules of two reset flip-flops and twelve gates, inputs tied, outputs open, dont_touch, out of the scan chains; the routed repair and the late change's rounds stop if one changes. The integration manual says how a spare flip-flop takes its clock and reset.
+- Pins: the 115 north pins moved to a pitch of 6.24 um over the whole free span (x from 854.88 to 1,566.24 um), same edge and order. The west and east pins did not move. The integration manual's pin tables and the LEF view follow.
+- Density: placement density 0.52, and 50 um bins over 64% spread by padded legalization at placement, in the tree stage, in the tree repair and at global routing. The floorplan check holds density at placement (in CI), after the tree and on the final database of both revisions.
+- Bank reads: the 32 capture registers of each bank are fixed under their `B_DOUT` pins through placement, in the two fence rows next to the bank. The placement report gives the pin-to-register length of each bank (at most 61.5 um in route-12). Release 1.0's pending row for the bank reads held them to 0.35 ns at 8.0128 ns, which is not the specification's bar (0.35 ns on every macro path at 120 MHz), and is removed; route-12 keeps 0.705 ns at 8.3333 ns and 0.385 ns at 8.0128 ns.
+- Macro paths: the repair stages time every path to or from an SRAM with 0.1 ns more setup uncertainty.
+- Clock taps: each channel of each clock is tapped at the mouth nearest the clock pin (`clk_sample` at the west mouth), and the clock report gives arrivals by subtree.
+- The north band of long wires in route-4 to route-11's pictures is named in `runs/route_11_long_nets.txt`: 353 nets in the north half with over 500 um of horizontal wire, mostly on Metal5, led by row 1's datapath, refine to its result stream and the bank reads to `u_read`. Every run's final reports now list them.
+
+Release 1.1 is not declared, because the `clk_sample` skew and the stricter antenna deck miss their targets with one attempt at each cause, and the requirements let a release go on with a miss only after three.
+
+## Release 1.0
+
+Release 1.0 is declared at commit 6c8cdd5. Run route-11 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8` in a clean clone of that commit, with an empty build folder and HOME, on 8 threads (about 3 hours 15 minutes). It built both revisions to GDS, gave SIGNOFF PASS for `signoff/sts.toml` (29 checks) and for `signoff/sts_eco.toml` (30 checks), ran the project's own checks on both (all passed but local density), and built and read back the views of both. `signoff run --release` then passed in the same clone on both configurations: 30 checks for the base and 31 for the late change, record among them (`runs/route_11_release.txt`, `runs/eco_route_11_release.txt`). Release 1.0's figures are route-11's, in the column route-11 of the table above and in the route-11 records.
 
 Release 1.0 is not signed off as the requirements define it (Verification and sign-off): the sign-off command passed on both revisions, but the project's own checks did not all pass, and the misses had not had three attempts at their cause. These own checks failed on route-11:
 
@@ -64,14 +79,14 @@ These items stand in `signoff/pending` and under Targets and results. The later 
 
 Route-4's 1.9 ns of `clk_core` skew came from clock gates that each drove up to 1,766 registers spread over the die. The tree stage (`flow/scripts/cts.tcl`) now splits such gates into copies placed among their registers, feeds the sinks inside the bank channels from a buffer at each channel's mouth (no vertical clock layer crosses an SRAM), takes the SRAM clock pins off the tree and rejoins them beside the pin, splits nets over the fanout limit, and balances subtrees on parasitics from a global route. A stage on the routed database (`flow/scripts/repair_routed.tcl`) repairs slew, capacitance, setup at 8.0128 ns and hold at both corners, and reroutes what changed. It runs twice: the second pass times the first one's database on a new extraction, since the first pass's new routes change the coupling of nets around them, and in route-9 and route-9b that had left a capacitance miss and a hold miss at sign-off (`runs/route_9.rst`). In route-11 the second pass found a hold miss of -0.176 ns and 11 overloaded drivers and mended them. It times against parasitics extracted in a process of its own, with the kit's via resistances and the sign-off command's spread of wire capacitance over the corners. Delay cells are kept out of its fanout buffering. Each driver whose extracted load is over 80% of its capacitance limit gets a buffer beside it, since `repair_design` cannot mend a net whose parasitics come from a SPEF. The routed repair, the late change's rounds, the own reports and the hand-off SPEF share one extraction (`flow/scripts/spef.tcl`). The steps and their effect are in `runs/route_5.rst` to `runs/route_11.rst`. Up to commit c190c50 the tree stage gave a different tree on each run of the same placed database (315, 340 and 321 balance buffers in three runs). The cause was the leaf that each bank's `B_CLK` joins: every bank has eight capture leaves with four capture registers each, and the tie was broken in the order of odb handles, which are memory addresses. Commit b74feb8 ranks them by name, and two runs of the stage on route-8's placed database then gave the same database bytes (`runs/route_8.rst`, section The tree stage does not repeat). Route-11 and route-11b, two clean runs side by side at 8 threads, gave the same bytes through detailed routing (`runs/route_11.rst`, section Repeatability).
 
-| Figure, slow corner | route-4 | route-5 | route-6 | route-7 | route-8 | route-11 |
-|---|---|---|---|---|---|---|
-| Setup WNS at 8.3333 ns, sign-off | -1.434 ns | -0.301 ns | +0.107 ns | +0.207 ns | +0.323 ns | +0.337 ns |
-| Hold WNS, sign-off | -0.222 ns (fast) | met | +0.027 ns | +0.039 ns | +0.048 ns | +0.050 ns |
-| clk_core / clk_sample skew, clock report | 1.918 / 0.718 ns | 1.103 / 0.367 ns | 0.435 / 0.402 ns | 0.232 / 0.525 ns (0.269 / 0.603 ns extracted as sign-off extracts) | 0.512 / 0.339 ns | 0.264 / 0.572 ns |
-| Slew / capacitance pins over | 184 / 138 | 75 / 86 | 3 / 18 | 0 / 0 | 0 / 0 | 0 / 0 |
-| Bank read slack at 8.0128 ns | 0.346 ns | 0.343 ns | 0.364 ns | 0.323 ns (0.313 ns) | 0.324 ns | 0.319 ns |
-| Sign-off verdict | FAIL | FAIL | OPEN (electrical) | PASS | PASS | PASS |
+| Figure, slow corner | route-4 | route-5 | route-6 | route-7 | route-8 | route-11 | route-12 |
+|---|---|---|---|---|---|---|---|
+| Setup WNS at 8.3333 ns, sign-off | -1.434 ns | -0.301 ns | +0.107 ns | +0.207 ns | +0.323 ns | +0.337 ns | +0.279 ns |
+| Hold WNS, sign-off | -0.222 ns (fast) | met | +0.027 ns | +0.039 ns | +0.048 ns | +0.050 ns | +0.001 ns |
+| clk_core / clk_sample skew, clock report | 1.918 / 0.718 ns | 1.103 / 0.367 ns | 0.435 / 0.402 ns | 0.232 / 0.525 ns (0.269 / 0.603 ns extracted as sign-off extracts) | 0.512 / 0.339 ns | 0.264 / 0.572 ns | 0.236 / 0.525 ns |
+| Slew / capacitance pins over | 184 / 138 | 75 / 86 | 3 / 18 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| Bank read slack at 8.0128 ns | 0.346 ns | 0.343 ns | 0.364 ns | 0.323 ns (0.313 ns) | 0.324 ns | 0.319 ns | 0.385 ns |
+| Sign-off verdict | FAIL | FAIL | OPEN (electrical) | PASS | PASS | PASS | PASS |
 
 Up to route-7 the clock and routed reports used the flow's nominal extraction, with 2-ohm vias and one RC corner. Route-8's and route-11's reports are extracted as the sign-off command extracts, and route-7's figures in parentheses were taken again that way (`runs/shared_extraction.rst`).
 
@@ -104,18 +119,20 @@ The RTL is frozen at commit 7e14dd9. Commit 88fc1b3 moved the refine turnaround 
 
 These cover what the sign-off command does not. Each was seen to fail on a bad input.
 
-| Check | Command | What it holds | route-11 |
+| Check | Command | What it holds | route-12 |
 |---|---|---|---|
-| Floorplan and scan | `make check-floorplan`, `make check-final` | outline, utilization, macro spacing and keep-outs, orientation, pin sides, chains, layers, supplies, and on the final database the local density | all pass but density |
+| Floorplan and scan | `make check-floorplan`, `make check-tree`, `make check-final` | outline, utilization, macro spacing and keep-outs, orientation, pin sides, chains (spares in none), layers, supplies, and local density, on the placed database, after the tree and on the final database | all pass on all three |
 | Scan shift | `make scan-shift` | a pattern through all eight chains of the final netlist | passes |
 | Four-state reset | `make xcheck` | no control output unknown after any of five resets, RTL and synthesized netlist, Icarus | passes |
-| Clock report | `make final-reports` | skew and insertion by domain, SRAM clock pins, bank `B_CLK` against its capture registers | `runs/route_11_clocks.txt` |
-| Routed timing report | `make final-reports` | the 256 bank read paths at both periods, the macro-path histogram against 0.35 ns, SRAM input hold; timed with the test controls free, as the flow times them, and clk_core also with them held at 0 as in the func mode; extracted as the sign-off command extracts (kit cut resistances, capacitance x1.12 at slow and x0.88 at fast) | `runs/route_11_final_*.txt` |
-| Late-change count | `make eco-count` | cells added, removed, moved and resized; flops, macros, pins, outline and clock tree unchanged | `runs/eco_route_11_count.txt` |
-| Strict antenna | `make strict-antenna`, `make eco-strict-antenna` | the kit's antenna deck with no credit for a diode that only a higher metal joins, on the GDS of each revision: every place over a ratio of 200 is listed with the net at its gate, and a place over 220 fails | 6 places, 3 over 220 (deck run by hand) |
-| Views | `make views check-views` | each hand-off view read back, Liberty arcs within 20 ps of the block's timing | passes for both revisions; port slacks within 0.9 ps at each corner, SPEF read back at each corner |
+| Placement reports | `make place` (run by `make signoff`) | timing at both periods, the bank read paths with the pin-to-register length of every bank, the spare modules | `runs/route_12_place_8.3333.txt`, `runs/route_12_spares.txt` |
+| Clock report | `make final-reports` | skew and insertion by domain and by subtree, SRAM clock pins, bank `B_CLK` against its capture registers | `runs/route_12_clocks.txt`; `clk_sample` skew missed |
+| Routed timing report | `make final-reports` | the 256 bank read paths at both periods, the macro-path histogram against 0.35 ns, SRAM input hold; timed with the test controls free, as the flow times them, and clk_core also with them held at 0 as in the func mode; extracted as the sign-off command extracts (kit cut resistances, capacitance x1.12 at slow and x0.88 at fast) | `runs/route_12_final_*.txt` |
+| Long nets | `make final-reports` | nets in the north half with over 500 um of horizontal wire, with driver, loads, length by layer and the logic at both ends | `runs/route_12_long_nets.txt` |
+| Late-change count | `make eco-count` | cells added, removed, moved and resized; flops, macros, pins, outline, clock tree and spare cells unchanged | see `runs/eco_route_12.rst` |
+| Strict antenna | `make strict-antenna`, `make eco-strict-antenna` | the kit's antenna deck with no credit for a diode that only a higher metal joins, on the GDS of each revision: every place over a ratio of 200 is listed with the net at its gate, and a place over 220 fails | base fails: 7 places over 200, 2 over 220 (`runs/route_12_strict_antenna.txt`); late change: see `runs/eco_route_12.rst` |
+| Views | `make views check-views` | each hand-off view read back, Liberty arcs within 20 ps of the block's timing | base passes; port slacks within 1.1 ps at each corner, SPEF read back at each corner |
 
-The kit's stricter antenna deck (`signoff help closing`) was run by hand on the base GDS of route-4, route-6, route-7, route-8 and route-11, not on the late change's GDS. The results and the decision on antenna cells at the SRAM inputs are in `runs/route_6.rst`, `runs/route_7.rst`, `runs/route_8.rst` and `runs/route_11.rst`. It is now a step of `make signoff` on both revisions. Where a place lies inside an SRAM, its net is traced through the SRAM's layout from the gate to the pin, or else the nearest pin is given and marked so. `flow/check/antenna_case.py` writes the bad input: a small layout with two nets at ratios of 239.5 and 209.5, on which the check fails, and with `--diode` a copy with a diode on each net, on which it passes.
+The checks that this release added were each seen to fail on a bad input: density on route-12b's tree (`runs/route_12a.rst`), the chains and the scan shift with a spare flop stitched into chain 1, the late-change count and the routed repair's guard with a spare removed or moved (`runs/spares_bad_inputs.txt`), and the strict antenna check on the small layout below. The kit's stricter antenna deck (`signoff help closing`) was run by hand on the base GDS of route-4, route-6, route-7, route-8 and route-11, not on the late change's GDS. The results and the decision on antenna cells at the SRAM inputs are in `runs/route_6.rst`, `runs/route_7.rst`, `runs/route_8.rst` and `runs/route_11.rst`. It is now a step of `make signoff` on both revisions. Where a place lies inside an SRAM, its net is traced through the SRAM's layout from the gate to the pin, or else the nearest pin is given and marked so. `flow/check/antenna_case.py` writes the bad input: a small layout with two nets at ratios of 239.5 and 209.5, on which the check fails, and with `--diode` a copy with a diode on each net, on which it passes.
 
 ## Layout of the repository
 
