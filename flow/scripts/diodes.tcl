@@ -1,8 +1,9 @@
 # Antenna cells at the SRAMs
-# The SRAM views carry no antenna areas, so neither the router nor the flow's
-# antenna check sees the gates behind an SRAM input, and the kit's stricter
-# deck found ratios up to 238 there (route-11). An antenna cell is put beside
-# each SRAM signal input and beside each gate that an SRAM output drives.
+# The flow's antenna check credits the driving cell's diffusion, and the
+# kit's deck a diode that only a higher metal joins, so both passed nets into
+# SRAM inputs whose gates the kit's stricter deck put at ratios up to 238
+# (route-11). An antenna cell is put beside each SRAM signal input and beside
+# each gate that an SRAM output drives.
 # Tied inputs and clock pins get none. A cell is named after its pin, so the
 # procedure can run again after any repair: a cell that a new buffer left on
 # the wrong net is joined to its pin's net again, and new pins get new cells.
