@@ -59,13 +59,34 @@ Antennas
 
 Global routing placed or joined 1,136 antenna cells at the SRAMs, the routed passes 34 and 16 more, and 1,115 stand in the final database, besides 284 diodes of the router's own antenna repair. Routing finished with no violation after one antenna round. The sign-off command's antenna check passed.
 
+The stricter deck (``make strict-antenna``, 1,191 s on 8 threads) failed on the base GDS with 7 places over 200 and 2 over 220, worst 230.8 (``route_12_strict_antenna.txt``). None of route-11's six places, all on SRAM signal inputs, is left. Every new place is on a tied BIST address pin of bank 0, 3 or 5, each tied by its own ``sg13g2_tielo`` through 190 to 225 um of wire, and the flow put antenna cells on signal inputs only. Route-11's record said that the SRAM LEFs give no antenna area. They do give gate areas on their inputs (``A_ADDR[6]``: 0.20085 um2 on Metal2); the flow's antenna check passes such nets because it credits the driving cell's diffusion.
+
 North band
 ----------
 
 ``route_12_long_nets.txt`` lists 464 nets in the north half with over 500 um of horizontal wire (route-11's routed database: 353). The band in the picture is Metal5, the top horizontal signal layer, and the nets are led by row 1's datapath (56 nets, 40 mm), refine to its result stream (32 nets, 35 mm), the metric logic and the bank reads to ``u_read``. The denser placement of route-11 is spread wider in route-12, so these nets grew. None of them lies on a failing item: setup, slew and capacitance pass with margin, the worst slew being an SRAM data input (``u_code.u_sram.u_macro/A_DIN[14]``, 0.564 ns against 0.595 ns at slow). No net was shortened.
 
-What was not checked
---------------------
+Route-12c
+---------
 
-- The stricter antenna deck's result on this GDS is in ``route_12_strict_antenna.txt``.
+Route-12c ran beside route-12 on CPUs 8-14, 8 threads, from a clean clone of a side branch (commit 9d73dd3, not merged) that spreads density ahead of the repairs of the tree repair and global routing stages, and after them only bins over 68%. It was stopped after its base sign-off and final reports (``route_12c_stages.txt``, ``route_12c_signoff.txt``, ``route_12c_clocks.txt``).
+
+====================================================  ==================  ==================
+Figure                                                route-12            route-12c
+====================================================  ==================  ==================
+setup / hold WNS at 4_cts (8.0128 ns)                 -0.295 / +0.068 ns  -0.000 / +0.069 ns
+setup / hold WNS at 5_1_grt (8.0128 ns)               -0.493 / -0.101 ns  -0.097 / -0.085 ns
+sign-off setup at 8.3333 ns / hold                    +0.279 / +0.001 ns  +0.329 / +0.002 ns
+setup at 8.0128 ns, routed report                     -0.041 ns           +0.008 ns
+clk_core / clk_sample skew                            0.236 / 0.525 ns    0.264 / 0.397 ns
+macro paths under 0.35 ns at 8.3333 ns, worst         0, 0.486 ns         0, 0.435 ns
+bank reads at 8.3333 ns, largest wire and skew        0.705, 0.097 ns     0.503, 0.284 ns
+====================================================  ==================  ==================
+
+The other order keeps the tree repair's setup and gives better timing through routing and a smaller ``clk_sample`` spread, still over 0.35 ns and still in the spine (2.647 to 3.044 ns). It also let the spreading move a capture register of bank 2, which had become movable after placement, so that bank's reads carry 0.214 ns of wire. Both runs passed the sign-off command; route-12 is the release run because it ran from ``main`` and completed.
+
+Weaknesses
+----------
+
 - Hold at the fast corner is +0.001 ns, on the refine SRAM's ``A_DIN[32]``; the routed repair's hold margin of 0.05 ns was not kept there after extraction.
+- Spreading after the repairs costs setup that the routed repair must win back (see Density and route-12c).

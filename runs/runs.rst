@@ -274,15 +274,15 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 56.0%
    * - route-12c
      - 9d73dd3, b64f502 with density spread ahead of the repairs (side branch, CPUs 8-14)
-     - GDS; sign-off running at the time of this row
+     - GDS and base sign-off, SIGNOFF PASS; stopped after its final reports
      - 2370 x 1975
+     - +0.329 ns (sign-off, extracted)
      - not read
-     - not read
-     - -0.000 ns (4_cts), -0.097 ns (5_1_grt)
-     - +0.069 ns (4_cts), -0.085 ns (5_1_grt)
+     - +0.008 ns (routed report)
+     - +0.002 ns, passes at every corner (sign-off)
      - 0
-     - 0 router markers
-     - not read
+     - 0 router markers; KLayout main rules clean
+     - 1.149 mm2
      - not read
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:

@@ -41,7 +41,7 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 
 The items below stand in `signoff/pending` with their figures and causes.
 
-- **`clk_sample` skew**, 0.525 ns at the slow corner against 0.35 ns. The clock report now gives arrivals by subtree: the two channel subtrees lie within 0.162 and 0.031 ns, and the whole spread is in the spine, from `u_capture.seq_count[0]` at the west edge (2.632 ns) to `u_capture.wr_en[5]` and `wr_en[7]`, two registers east of the bank block at about (1,600, 460) um, fed through a long-wire buffer of the tree (3.157 ns). Without those two the spread is 0.318 ns. Release 1.1's attempt put each channel tap at the mouth nearest its clock pin, as the cause was first stated; it tightened the channels but not the spine. The next attempt is at these far registers of the spine, for instance a placement region that keeps `u_capture` west of the bank block's east edge.
+- **`clk_sample` skew**, 0.525 ns at the slow corner against 0.35 ns. The clock report now gives arrivals by subtree: the two channel subtrees lie within 0.162 and 0.031 ns, and the whole spread is in the spine, from `u_capture.seq_count[0]` at the west edge (2.632 ns) to `u_capture.wr_en[5]` and `wr_en[7]`, two registers east of the bank block at about (1,600, 460) um, fed through a long-wire buffer of the tree (3.157 ns). Without those two the spread is 0.318 ns. Route-12c, a side branch that spreads density ahead of the repairs, gave 0.397 ns, its spread in the spine too (`runs/route_12.rst`). Release 1.1's attempt put each channel tap at the mouth nearest its clock pin, as the cause was first stated; it tightened the channels but not the spine. The next attempt is at these far registers of the spine, for instance a placement region that keeps `u_capture` west of the bank block's east edge.
 - **Stricter antenna deck**, 7 places over a ratio of 200 on the base GDS, 2 over 220 (worst 230.8), every one on a tied BIST address pin of bank 0, 3 or 5 (`B_BIST_ADDR[4]` to `[6]`, `A_BIST_ADDR[5]`), each tied by its own `sg13g2_tielo` through 190 to 225 um of wire (`runs/route_12_strict_antenna.txt`). The antenna cells of release 1.1 went to SRAM signal inputs and SRAM-driven gates only, since route-3's cells on tied inputs too had overflowed global routing, and none of route-11's six places, all on signal inputs, is left. The next attempt puts a cell on the tied inputs as well, or places each tie cell at its pin.
 
 ## Release 1.1 (not declared)
