@@ -3,7 +3,7 @@ STS estimator integration
 
 The STS estimator (``sts``) is delivered to the chip as a hard block on IHP SG13G2. It is a flat layout of standard cells and twelve SRAMs in a rectangular die of 2,370 x 1,975 um, with its pins on the north, west and east edges and its supply pins on TopMetal1. Its function, ports and registers are given in the STS estimator specification and the STS estimator interface. Two revisions are delivered with the same outline, pins, macro placement and clock tree: the base revision with ``clk_core`` at 120 MHz, and the late-change revision at 124.8 MHz (partition hand-off sheet, Late change).
 
-Figures taken from a layout name their run. Run route-12 is ``make -k signoff`` in a clean clone of commit b64f502 (release 1.1's flow), on the RTL of commit 7e14dd9 (run record route-12). The sign-off command gave its base revision SIGNOFF PASS with 29 checks. Its late-change revision runs in the same make (run record late change on route-12). The design is not signed off, because the ``clk_sample`` skew misses the project's own target (section Open items), and release 1.1 is not declared. Release 1.0 was route-11, ``make -k signoff`` in a clean clone of commit 6c8cdd5, which gave SIGNOFF PASS on both revisions. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220).
+Figures taken from a layout name their run. Run route-12 is ``make -k signoff`` in a clean clone of commit b64f502 (release 1.1's flow), on the RTL of commit 7e14dd9 (run record route-12). The sign-off command gave its base revision SIGNOFF PASS with 29 checks. Its late-change revision, from the same make, gave SIGNOFF PASS with 30 checks at 8.0128 ns, with 66 cells added or moved (run record late change on route-12). The design is not signed off, because the ``clk_sample`` skew misses the project's own target (section Open items), and release 1.1 is not declared. Release 1.0 was route-11, ``make -k signoff`` in a clean clone of commit 6c8cdd5, which gave SIGNOFF PASS on both revisions. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220).
 
 Outline
 -------
@@ -457,7 +457,7 @@ The base revision of route-12 passes every check of the sign-off command and eve
      - 0.525 ns (``clk_core`` meets the target at 0.236 ns)
      - 0.35 ns
    * - the kit's stricter antenna deck on the base GDS
-     - 7 places over a ratio of 200, 2 of them over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5
+     - 7 places over a ratio of 200, 2 of them over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, the same on the late change's GDS
      - 200, with up to 220 allowed to stand
 
 The channel subtrees of ``clk_sample`` lie within 0.162 ns. The whole spread is in the spine of the tree, between ``u_capture.seq_count[0]`` at the west edge (2.632 ns) and two write-enable registers of the capture logic, ``u_capture.wr_en[5]`` and ``wr_en[7]``, placed east of the bank block and reached through a long-wire buffer of the tree (3.157 ns). Without those two the spread is 0.318 ns. A chip that times the block's ``clk_sample`` port registers against the mean arrival is not affected, since the sign-off command holds those within 0.168 ns of it.

@@ -262,7 +262,7 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 53.3% (placement)
    * - route-12 (release 1.1 run)
      - b64f502 (clean clone, one uninterrupted make -k signoff)
-     - GDS and sign-off, SIGNOFF PASS, --release PASS; late change in the same make (``eco_route_12.rst``)
+     - GDS and sign-off, SIGNOFF PASS, --release PASS; late change in the same make SIGNOFF PASS, --release PASS; the make exits 2 on the stricter antenna deck of both revisions
      - 2370 x 1975
      - +0.279 ns (sign-off, extracted)
      - 0

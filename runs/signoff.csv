@@ -17,18 +17,18 @@ sts,timed_endpoints,34780
 sts,wire_length_um,4.77622e+06
 sts_eco,bench_segment_cycles,31614
 sts_eco,bench_turnaround_cycles,50
-sts_eco,cell_area_um2,1.12386e+06
-sts_eco,cells_added_or_moved,13
+sts_eco,cell_area_um2,1.14939e+06
+sts_eco,cells_added_or_moved,63
 sts_eco,core_area_um2,4.51852e+06
 sts_eco,die_area_um2,4.68075e+06
 sts_eco,die_aspect,1.2
-sts_eco,excepted_endpoints,7822
+sts_eco,excepted_endpoints,7818
 sts_eco,exceptions,32
-sts_eco,hold_slack_ns,0.050258
+sts_eco,hold_slack_ns,0.030592
 sts_eco,max_delays_ns,73.0128
 sts_eco,period_ns,8.0128
-sts_eco,power_mw,82.0493
-sts_eco,setup_slack_ns,0.054184
+sts_eco,power_mw,85.2017
+sts_eco,setup_slack_ns,0.074744
 sts_eco,synth_cells,121224
-sts_eco,timed_endpoints,34746
-sts_eco,wire_length_um,4.42827e+06
+sts_eco,timed_endpoints,34780
+sts_eco,wire_length_um,4.77744e+06

@@ -6,10 +6,10 @@
 
 Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin, and local density held at every stage. Run route-12 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8 FLOW_CPUS=0-7` in a clean clone of commit b64f502, with an empty build folder and HOME (`runs/route_12.rst`).
 
-**The design is not signed off, and release 1.1 is not declared.** The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause so far (see Open items): the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna`. The late change to 124.8 MHz runs on route-12's base in the same make; its figures are in `runs/eco_route_12.rst` once it has finished.
+**The design is not signed off, and release 1.1 is not declared.** The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause so far (see Open items): the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna` and `eco-strict-antenna` and from nothing else (it took 4 hours 37 minutes). The late change to 124.8 MHz, in the same make, gives SIGNOFF PASS with 66 cells added or moved (`runs/eco_route_12.rst`).
 
 - Base revision, 120 MHz: SIGNOFF PASS for `signoff/sts.toml` in both modes, 29 checks (`runs/route_12_signoff.txt`). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks (`runs/route_12_release.txt`).
-- Late change, 124.8 MHz: rounds 1 and 2 on a copy of route-12's routed base in the same make (`runs/eco_route_12.rst`). Route-12's base keeps -0.041 ns at 8.0128 ns before them.
+- Late change, 124.8 MHz: rounds 1 and 2 on a copy of route-12's routed base in the same make, from -0.041 ns at 8.0128 ns on the base: SIGNOFF PASS for `signoff/sts_eco.toml`, 30 checks, setup +0.075 ns and hold +0.031 ns, 62 cells added and 4 moved (`runs/eco_route_12.rst`). `signoff run --release` on it: SIGNOFF PASS, 31 checks (`runs/eco_route_12_release.txt`).
 
 ## Targets and results
 
@@ -36,6 +36,12 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 | Outline | 2,370 x 1,975 um (locked goal) | 2,370 x 1,975 um | the same | sign-off goals |
 | Power, workload at 120 MHz | reported | 82.6 mW | 79.5 mW | sign-off |
 | Static IR drop | at most 3% | 0.134% (VDD), 0.135% (VSS) | 0.195% / 0.163% | sign-off |
+| **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks | PASS, 30 checks | `runs/eco_route_12_signoff.txt` |
+| Late change: setup and hold at 8.0128 ns | no negative slack | met; setup +0.075 ns (slow), hold +0.031 ns (fast) | +0.054 / +0.050 ns | sign-off |
+| Late change: disturbance | at most 1,500 cells added or moved | 66 by the project's count (62 added, 4 moved), 63 by the sign-off command, which leaves out 3 diodes of the router's antenna repair | 13 | `runs/eco_route_12_count.txt` |
+| Late change: frozen netlist, tree, pins, outline, spares | unchanged | frozen and equiv pass; flops, macros, pins, 2,655 tree cells and 936 spare cells unchanged | the same but spares | sign-off, count |
+| Late change: density, stricter antenna deck | at most 70%; no place over 200 | 0 bins over 70% (worst 65.7%); deck the base's 7 places over 200, 2 over 220 | not judged | floorplan check, `runs/eco_route_12_strict_antenna.txt` |
+| Late change: power, workload at 124.8 MHz | reported | 85.2 mW | 82.0 mW | sign-off |
 
 ## Open items
 
@@ -94,11 +100,12 @@ Up to route-7 the clock and routed reports used the flow's nominal extraction, w
 
 The late change runs `clk_core` at 8.0128 ns, with the clock uncertainty kept at the locked 0.25 ns. It makes two rounds of sizing and buffering on a copy of the routed base database, and changes no flop, clock-tree cell, pin or macro. `signoff/sts_eco.toml` judges it with the same locked limits and a `[frozen]` table on the base, and gives the workload bench the 8.0128 ns period for power. `eco/count_changes.py` counts the cells added and moved against the base and checks what must not change.
 
-- Round 1 (`eco/round.tcl` with `ECO_ROUND=1`) is timed with the base sign-off's own parasitics. On route-11's base nothing failed at 8.0128 ns (setup +0.017 ns, hold +0.050 ns), since the base's routed repair already times setup at that period. The round sized up 3 wire buffers for the 0.05 ns setup margin; its last slew pass stopped on RSZ-0074 on a net that nothing had changed, and the shared repair procedure went on and said so.
-- Round 2 (the same script with `ECO_ROUND=2` and its weak-driver step) is timed with an extraction of round 1's database by the flow's `extract.tcl`. On route-11 it buffered 4 weak drivers and resized 7 cells.
-- Together: 4 cells added and 9 moved (the resized wire buffers, moved by legalization), 13 against the limit of 1,500, the same count by the sign-off command and the project's own.
+- Round 1 (`eco/round.tcl` with `ECO_ROUND=1`) is timed with the base sign-off's own parasitics. On route-12's base it found setup at -0.041 ns on 2 endpoints and hold at +0.001 ns, and added 43 cells and resized 8.
+- Round 2 (the same script with `ECO_ROUND=2` and its weak-driver step) is timed with an extraction of round 1's database by the flow's `extract.tcl`. On route-12 it buffered 5 weak drivers, added 19 cells and resized 3.
+- Each round joins the antenna cells at the SRAMs to their pins' nets again after its buffering, and stops if a spare cell has changed.
+- Together: 62 cells added and 4 moved, 66 against the limit of 1,500 by the project's count and 63 by the sign-off command, which leaves out 3 diodes of the router's antenna repair.
 
-Figures and causes are in `runs/eco_route_11.rst`. Route-8's rounds are in `runs/eco_route_8.rst`, route-7's in `runs/eco_route_7.rst` and route-6's round in `runs/eco_round_1.rst`.
+Figures and causes are in `runs/eco_route_12.rst`, and release 1.0's late change in `runs/eco_route_11.rst`. Route-8's rounds are in `runs/eco_route_8.rst`, route-7's in `runs/eco_route_7.rst` and route-6's round in `runs/eco_round_1.rst`.
 
 ## Mutants
 
@@ -128,9 +135,9 @@ These cover what the sign-off command does not. Each was seen to fail on a bad i
 | Clock report | `make final-reports` | skew and insertion by domain and by subtree, SRAM clock pins, bank `B_CLK` against its capture registers | `runs/route_12_clocks.txt`; `clk_sample` skew missed |
 | Routed timing report | `make final-reports` | the 256 bank read paths at both periods, the macro-path histogram against 0.35 ns, SRAM input hold; timed with the test controls free, as the flow times them, and clk_core also with them held at 0 as in the func mode; extracted as the sign-off command extracts (kit cut resistances, capacitance x1.12 at slow and x0.88 at fast) | `runs/route_12_final_*.txt` |
 | Long nets | `make final-reports` | nets in the north half with over 500 um of horizontal wire, with driver, loads, length by layer and the logic at both ends | `runs/route_12_long_nets.txt` |
-| Late-change count | `make eco-count` | cells added, removed, moved and resized; flops, macros, pins, outline, clock tree and spare cells unchanged | see `runs/eco_route_12.rst` |
-| Strict antenna | `make strict-antenna`, `make eco-strict-antenna` | the kit's antenna deck with no credit for a diode that only a higher metal joins, on the GDS of each revision: every place over a ratio of 200 is listed with the net at its gate, and a place over 220 fails | base fails: 7 places over 200, 2 over 220 (`runs/route_12_strict_antenna.txt`); late change: see `runs/eco_route_12.rst` |
-| Views | `make views check-views` | each hand-off view read back, Liberty arcs within 20 ps of the block's timing | base passes; port slacks within 1.1 ps at each corner, SPEF read back at each corner |
+| Late-change count | `make eco-count` | cells added, removed, moved and resized; flops, macros, pins, outline, clock tree and spare cells unchanged | passes, 66 added or moved (`runs/eco_route_12_count.txt`) |
+| Strict antenna | `make strict-antenna`, `make eco-strict-antenna` | the kit's antenna deck with no credit for a diode that only a higher metal joins, on the GDS of each revision: every place over a ratio of 200 is listed with the net at its gate, and a place over 220 fails | fails on both revisions: the same 7 places over 200, 2 over 220 (`runs/route_12_strict_antenna.txt`, `runs/eco_route_12_strict_antenna.txt`) |
+| Views | `make views check-views` | each hand-off view read back, Liberty arcs within 20 ps of the block's timing | passes for both revisions; port slacks within 1.1 ps (base) and 1.4 ps (late change) at each corner, SPEF read back at each corner |
 
 The checks that this release added were each seen to fail on a bad input: density on route-12b's tree (`runs/route_12a.rst`), the chains and the scan shift with a spare flop stitched into chain 1, the late-change count and the routed repair's guard with a spare removed or moved (`runs/spares_bad_inputs.txt`), and the strict antenna check on the small layout below. The kit's stricter antenna deck (`signoff help closing`) was run by hand on the base GDS of route-4, route-6, route-7, route-8 and route-11, not on the late change's GDS. The results and the decision on antenna cells at the SRAM inputs are in `runs/route_6.rst`, `runs/route_7.rst`, `runs/route_8.rst` and `runs/route_11.rst`. It is now a step of `make signoff` on both revisions. Where a place lies inside an SRAM, its net is traced through the SRAM's layout from the gate to the pin, or else the nearest pin is given and marked so. `flow/check/antenna_case.py` writes the bad input: a small layout with two nets at ratios of 239.5 and 209.5, on which the check fails, and with `--diode` a copy with a diode on each net, on which it passes.
 
