@@ -39,8 +39,8 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 | **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks | PASS, 30 checks | `runs/eco_route_12_signoff.txt` |
 | Late change: setup and hold at 8.0128 ns | no negative slack | met; setup +0.075 ns (slow), hold +0.031 ns (fast) | +0.054 / +0.050 ns | sign-off |
 | Late change: disturbance | at most 1,500 cells added or moved | 66 by the project's count (62 added, 4 moved), 63 by the sign-off command, which leaves out 3 diodes of the router's antenna repair | 13 | `runs/eco_route_12_count.txt` |
-| Late change: frozen netlist, tree, pins, outline, spares | unchanged | frozen and equiv pass; flops, macros, pins, 2,655 tree cells and 936 spare cells unchanged | the same but spares | sign-off, count |
-| Late change: density, stricter antenna deck | at most 70%; no place over 200 | 0 bins over 70% (worst 65.7%); deck the base's 7 places over 200, 2 over 220 | not judged | floorplan check, `runs/eco_route_12_strict_antenna.txt` |
+| Late change: frozen netlist, tree, pins, outline, spares | unchanged | frozen and equiv pass; flops, macros, pins, 2,655 tree cells and 936 spare cells unchanged | passed, 2,392 tree cells, no spares | sign-off, count |
+| Late change: density, stricter antenna deck | at most 70%; no place over 200 | 0 bins over 70% (worst 65.7%); deck the base's 7 places over 200, 2 over 220 | density failed, deck not run | floorplan check, `runs/eco_route_12_strict_antenna.txt` |
 | Late change: power, workload at 124.8 MHz | reported | 85.2 mW | 82.0 mW | sign-off |
 
 ## Open items
@@ -63,7 +63,7 @@ The RTL, outline, macro placement and supplies are those of release 1.0. What ch
 - Clock taps: each channel of each clock is tapped at the mouth nearest the clock pin (`clk_sample` at the west mouth), and the clock report gives arrivals by subtree.
 - The north band of long wires in route-4 to route-11's pictures is named in `runs/route_11_long_nets.txt`: 353 nets in the north half with over 500 um of horizontal wire, mostly on Metal5, led by row 1's datapath, refine to its result stream and the bank reads to `u_read`. Every run's final reports now list them.
 
-Release 1.1 is not declared, because the `clk_sample` skew and the stricter antenna deck miss their targets with one attempt at each cause, and the requirements let a release go on with a miss only after three.
+Release 1.1 is not declared, because the `clk_sample` skew and the stricter antenna deck miss their targets with one attempt at each cause, and the requirements let a release go on with a miss only after three. The commits after b64f502 change records and documents, the clock report (earliest and latest clock pins, added after route-12 ran it) and one comment of the antenna-cell procedure; that comment is an input of the global-routing stage, so `make` at a later commit runs that stage and those after it again. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
 
 ## Release 1.0
 
