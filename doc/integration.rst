@@ -358,7 +358,7 @@ Inside the block, standard cells are kept 40 um from each SRAM by removing the r
 Scan
 ----
 
-Every flip-flop of the design is a scan flip-flop, on one of eight chains. The spare flip-flops (section Spare cells) are in none. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-11.
+Every flip-flop of the design is a scan flip-flop, on one of eight chains. The spare flip-flops (section Spare cells) are in none. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-11 and route-12.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ Route-11's other misses are met in route-12: no macro path is under 0.35 ns at 8
 
 Up to commit c190c50 the clock-tree stage did not repeat from run to run. Each bank's ``B_CLK`` joins one of eight capture leaves that tie at four capture registers each, and the tie was broken in the order of memory addresses. From commit b74feb8 the leaves are ranked by name. Route-11 and a second clean run beside it (route-11b, the same flow with a third routed pass) gave the same bytes for the globally and the detailed-routed databases at 8 threads (run record route-11, section Repeatability).
 
-The late-change revision of route-11 also passes every check of the sign-off command (run record late change on route-11). It misses the same targets of the project's own as the base; its bank read paths keep 0.319 ns at 8.0128 ns, and 33 of its macro paths are under 0.35 ns there, the worst at 0.054 ns.
+The late-change revision of route-12 also passes every check of the sign-off command (run record late change on route-12). It misses the same two targets of the project's own as the base, since the tree is frozen and its rounds did not touch the tied BIST nets. Its bank read paths keep 0.384 ns at 8.0128 ns, and 14 of its macro paths are under 0.35 ns there, the worst at 0.164 ns; the 0.35 ns bar belongs to 120 MHz.
 
 Pin positions
 -------------
