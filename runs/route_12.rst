@@ -52,7 +52,7 @@ Clock skew
 
 The channel taps at the west mouth hold both channels within 0.162 ns. The spread is in the spine. Its latest pins are ``u_capture.wr_en[5]`` and ``wr_en[7]`` at 3.154 and 3.157 ns, east of the bank block at (1,591, 554) and (1,608, 365) um, fed through a long-wire buffer of the tree (``wire28216``). Its earliest is ``u_capture.seq_count[0]`` at the west edge at 2.632 ns. Without the two ``wr_en`` registers the spread is 0.318 ns. Route-11's routed database showed the same kind of cause: its spread was in the spine too, from ``u_capture.seq_count`` at the west edge to ``u_capture.seg_words`` behind copies of the payload clock gate at (780, 1455) um (``route_11_clock_subtrees.txt``). The tap position was one attempt at the item's cause as it had been stated; the next must keep the capture logic's far registers near the rest of their domain, or drive them from a subtree of their own.
 
-These figures come from the clock report run by hand on route-12's final database with the script of commit 98fe8d2, which adds the earliest and latest pins to the report that route-12 ran.
+These figures are in route-12's clock report (``route_12_clocks.txt``), whose sections by subtree and of the earliest and latest pins came in with commits 5a7572a and 98fe8d2.
 
 Antennas
 --------

@@ -63,7 +63,7 @@ The RTL, outline, macro placement and supplies are those of release 1.0. What ch
 - Clock taps: each channel of each clock is tapped at the mouth nearest the clock pin (`clk_sample` at the west mouth), and the clock report gives arrivals by subtree.
 - The north band of long wires in route-4 to route-11's pictures is named in `runs/route_11_long_nets.txt`: 353 nets in the north half with over 500 um of horizontal wire, mostly on Metal5, led by row 1's datapath, refine to its result stream and the bank reads to `u_read`. Every run's final reports now list them.
 
-Release 1.1 is not declared, because the `clk_sample` skew and the stricter antenna deck miss their targets with one attempt at each cause, and the requirements let a release go on with a miss only after three. The commits after b64f502 change records and documents, the clock report (earliest and latest clock pins, added after route-12 ran it) and one comment of the antenna-cell procedure; that comment is an input of the global-routing stage, so `make` at a later commit runs that stage and those after it again. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
+Release 1.1 is not declared, because the `clk_sample` skew and the stricter antenna deck miss their targets with one attempt at each cause, and the requirements let a release go on with a miss only after three. The commits after b64f502 change records and documents and one comment of the antenna-cell procedure; that comment is an input of the global-routing stage, so `make` at a later commit runs that stage and those after it again. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
 
 ## Release 1.0
 
