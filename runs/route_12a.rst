@@ -56,4 +56,4 @@ Stage log of route-12b (``build/flow/STATUS.txt``, long lines cut):
    report_8.3333     16 s  clk_core 8.3333 ns: WNS -0.009 ns, bank reads 256 paths, min slack 0.827 ns, max wire 0.001 ns, utilization 53.3%
    report_spares      3 s  52 modules, pitch 259.5 x 241.9 um, 936 cells, 13398 um2 (1.31% of cells), farthest register 197.6 um
 
-Its checks at placement and after the tree passed but density, with 104 spare flops and 832 spare gates in no chain, and both four-state reset checks passed.
+Its placed layout is ``route_12b.png``. Its checks at placement and after the tree passed but density, with 104 spare flops and 832 spare gates in no chain, and both four-state reset checks passed.
