@@ -278,7 +278,7 @@ A budget is the delay outside the block, counted from the mean clock arrival at 
 
 The budgets of the four interfaces are those of the partition hand-off sheet, section Targets, and do not change with the late change. The scan budgets of the functional mode are the block's own, because the chains are idle in that mode and ``scan_en`` and ``scan_mode`` are held at 0. In the shift mode each port has 10 ns on input and output against the clock of its domain, and ``scan_en`` and ``scan_mode`` have 10 ns against all three clocks.
 
-The chip times its side of each port path against the block's mean register arrival. The figures that the sign-off command used for route-11 are:
+The chip times its side of each port path against the block's mean register arrival. The figures that the sign-off command used for route-12, as its port-skew items of the functional mode give them, are (route-11 in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -288,17 +288,17 @@ The chip times its side of each port path against the block's mean register arri
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.524
-     - 1.605
-     - 1.099
+     - 2.414 (2.524)
+     - 1.543 (1.605)
+     - 1.059 (1.099)
    * - ``clk_sample``
-     - 2.605
-     - 1.647
-     - 1.132
+     - 2.711 (2.605)
+     - 1.715 (1.647)
+     - 1.169 (1.132)
    * - ``clk_reg``
-     - 0.851
-     - 0.546
-     - 0.369
+     - 0.919 (0.851)
+     - 0.588 (0.546)
+     - 0.393 (0.369)
 
 In the functional mode the sign-off command holds the registers on port paths to within 0.5 ns of this mean (0.75 ns on ``clk_reg``), and in the shift mode to within 1.2 ns. In route-11 they lay within 0.200 ns of it in every mode and corner, and in route-12 within 0.168 ns. At the slow corner of the functional mode of route-12 the farthest register is 0.168 ns from the mean on ``clk_sample`` and 0.082 ns on ``clk_core``.
 

@@ -59,7 +59,7 @@ Antennas
 
 Global routing placed or joined 1,136 antenna cells at the SRAMs, the routed passes 34 and 16 more, and 1,115 stand in the final database, besides 284 diodes of the router's own antenna repair. Routing finished with no violation after one antenna round. The sign-off command's antenna check passed.
 
-The stricter deck (``make strict-antenna``, 1,191 s on 8 threads) failed on the base GDS with 7 places over 200 and 2 over 220, worst 230.8 (``route_12_strict_antenna.txt``). None of route-11's six places, all on SRAM signal inputs, is left. Every new place is on a tied BIST address pin of bank 0, 3 or 5, each tied by its own ``sg13g2_tielo`` through 190 to 225 um of wire, and the flow put antenna cells on signal inputs only. Route-11's record said that the SRAM LEFs give no antenna area. They do give gate areas on their inputs (``A_ADDR[6]``: 0.20085 um2 on Metal2); the flow's antenna check passes such nets because it credits the driving cell's diffusion.
+The stricter deck (``make strict-antenna``, 1,191 s on 8 threads) failed on the base GDS with 7 places over 200 and 2 over 220, worst 230.8 (``route_12_strict_antenna.txt``). None of route-11's six places, all on SRAM signal inputs, is left. Every new place is on a tied BIST address pin of bank 0, 3 or 5, each tied by its own ``sg13g2_tielo`` through 193 to 226 um of wire, and the flow put antenna cells on signal inputs only. Route-11's record said that the SRAM LEFs give no antenna area. They do give gate areas on their inputs (``A_ADDR[6]``: 0.20085 um2 on Metal2); the flow's antenna check passes such nets because it credits the driving cell's diffusion.
 
 North band
 ----------

@@ -20,9 +20,11 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 | Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks | PASS, 29 checks | `runs/route_12_signoff.txt` |
 | Routed setup and hold, every corner, both modes | no negative slack | met; setup +0.279 ns at 8.3333 ns (slow), hold +0.001 ns (fast) | +0.337 / +0.050 ns | sign-off |
 | Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over | 0 | sign-off |
+| Ports without a buffer | none | 0 | 0 | sign-off |
 | Clock pin slew, typical | at most 150 ps | 68.7 ps | 75.3 ps | sign-off |
 | Port-register skew | at most 0.5 ns (clk_reg 0.75 ns) | 0.168 ns | 0.200 ns | sign-off |
 | clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.236 ns met / **0.525 ns missed** | 0.264 / 0.572 ns | clock report, `runs/route_12_clocks.txt` |
+| Insertion delay, clk_core, slow | about 2.5 ns or less | 2.447 to 2.683 ns, mean 2.535 ns | 2.547 to 2.811 ns, mean 2.650 ns | clock report |
 | Macro paths at 8.3333 ns | none under 0.35 ns | 0 of 1,130 under, worst 0.486 ns | 1 under, 0.337 ns | `runs/route_12_final_8.3333.txt` |
 | Bank read paths (256) at 8.3333 ns | at least 0.35 ns | 0.705 ns, wire behind `B_DOUT` at most 0.003 ns | 0.639 ns, wire up to 0.152 ns | same |
 | SRAM input hold, slow / fast | no negative slack | +0.064 / +0.001 ns with 724 delay cells | +0.154 / +0.050 ns, 950 | routed report |
@@ -48,7 +50,7 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 The items below stand in `signoff/pending` with their figures and causes.
 
 - **`clk_sample` skew**, 0.525 ns at the slow corner against 0.35 ns. The clock report now gives arrivals by subtree: the two channel subtrees lie within 0.162 and 0.031 ns, and the whole spread is in the spine, from `u_capture.seq_count[0]` at the west edge (2.632 ns) to `u_capture.wr_en[5]` and `wr_en[7]`, two registers east of the bank block at about (1,600, 460) um, fed through a long-wire buffer of the tree (3.157 ns). Without those two the spread is 0.318 ns. Route-12c, a side branch that spreads density ahead of the repairs, gave 0.397 ns, its spread in the spine too (`runs/route_12.rst`). Release 1.1's attempt put each channel tap at the mouth nearest its clock pin, as the cause was first stated; it tightened the channels but not the spine. The next attempt is at these far registers of the spine, for instance a placement region that keeps `u_capture` west of the bank block's east edge.
-- **Stricter antenna deck**, 7 places over a ratio of 200 on the base GDS, 2 over 220 (worst 230.8), every one on a tied BIST address pin of bank 0, 3 or 5 (`B_BIST_ADDR[4]` to `[6]`, `A_BIST_ADDR[5]`), each tied by its own `sg13g2_tielo` through 190 to 225 um of wire (`runs/route_12_strict_antenna.txt`). The antenna cells of release 1.1 went to SRAM signal inputs and SRAM-driven gates only, since route-3's cells on tied inputs too had overflowed global routing, and none of route-11's six places, all on signal inputs, is left. The next attempt puts a cell on the tied inputs as well, or places each tie cell at its pin.
+- **Stricter antenna deck**, 7 places over a ratio of 200 on the base GDS, 2 over 220 (worst 230.8), every one on a tied BIST address pin of bank 0, 3 or 5 (`B_BIST_ADDR[4]` to `[6]`, `A_BIST_ADDR[5]`), each tied by its own `sg13g2_tielo` through 193 to 226 um of wire (`runs/route_12_strict_antenna.txt`). The antenna cells of release 1.1 went to SRAM signal inputs and SRAM-driven gates only, since route-3's cells on tied inputs too had overflowed global routing, and none of route-11's six places, all on signal inputs, is left. The next attempt puts a cell on the tied inputs as well, or places each tie cell at its pin.
 
 ## Release 1.1 (not declared)
 
