@@ -112,9 +112,15 @@ set tree_core_period 8.0128
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buf_distance 300
-# buffer at each bank channel's east mouth, and its distance from the banks in um
+# buffer at each bank channel's mouth nearest to the clock pin, and its
+# distance from the banks in um
 set channel_tap_buffer sg13g2_buf_16
 set channel_tap_offset 15.0
+# Registers of these clocks beyond the far mouth of the bank channels, within
+# this distance in um of the bank block, are clocked through the nearest
+# channel's tap (cts.tcl).
+set channel_far_clocks {clk_sample}
+set channel_far_reach 400.0
 # Clock gates are split into copies of at most this many sinks and this span
 # in um, each placed among its own registers.
 set gate_split_sinks 64
@@ -158,6 +164,10 @@ set signal_layers Metal2-Metal5
 # the fast corner and skewed registers in one domain by 1.2 ns.
 set clock_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# A tied SRAM input gets an antenna cell when its tie cell stands farther
+# than this from the pin, in um (diodes.tcl). The stricter deck's places were
+# at 193 to 226 um of wire in route-12.
+set tie_diode_reach 100.0
 # decap cells with their capacitance in fF, an estimate from the gate area
 set decap_cells {sg13g2_decap_8 8.0 sg13g2_decap_4 4.0}
 set decap_target_ff 20000

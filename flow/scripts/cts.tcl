@@ -129,14 +129,78 @@ global_connect
 # on the west edge, reached its channels over 1.5 mm, and a balance struck on
 # global-route parasitics did not survive detailed routing (route-11: skew
 # 0.172 ns at the tree, 0.572 ns routed).
+#
+# Registers beyond a channel's far mouth (design review P2)
+# With the taps of clk_sample at the west mouths, two of its registers east
+# of the bank block, u_capture.wr_en[5] and wr_en[7] by the east mouth of the
+# channel that holds their loads, were reached by the spine around the block
+# through a long-wire buffer: 3.157 ns against 2.632 ns at the west edge, and
+# 0.525 ns of skew on the routed database (route-12), where the tree stage's
+# estimate had 0.209 ns. For each clock in channel_far_clocks, a register
+# outside the bank block, east or west of it beyond the far mouth of the
+# channels and within channel_far_reach of the block, joins the tap of the
+# channel nearest to it in y, and is clocked through the channel with the
+# channel's own registers.
 set channels [bank_channels]
 set tap_master [[ord::get_db] findMaster $channel_tap_buffer]
 set offset [expr {round($channel_tap_offset * $dbu)}]
+set far_reach [expr {round($channel_far_reach * $dbu)}]
+set bank_x0 {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    if {$bank_x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bank_x0 bank_y0 bank_x1 bank_y1
+    }
+    set bank_x0 [expr {min($bank_x0, [$box xMin])}]
+    set bank_y0 [expr {min($bank_y0, [$box yMin])}]
+    set bank_x1 [expr {max($bank_x1, [$box xMax])}]
+    set bank_y1 [expr {max($bank_y1, [$box yMax])}]
+  }
+}
 set taps {}
+set far_sinks {}
 foreach clock {clk_core clk_sample} {
   set port [$block findBTerm $clock]
   set root [$port getNet]
   lassign [$port getFirstPinLocation] ok pin_x pin_y
+  # the mouth of each channel nearest to the clock pin
+  set mouths {}
+  foreach channel $channels {
+    lassign $channel y west east members
+    set west_reach [expr {abs($pin_x - $west) + abs($pin_y - $y)}]
+    set east_reach [expr {abs($pin_x - $east) + abs($pin_y - $y)}]
+    lappend mouths [expr {$west_reach <= $east_reach ? "west" : "east"}]
+  }
+  # registers beyond the far mouths, by channel index
+  set beyond [dict create]
+  if {$clock in $channel_far_clocks} {
+    foreach iterm [$root getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]
+          || [string match *lgcp* [$master getName]] || [channel_index $iterm $channels] >= 0} {
+        continue
+      }
+      lassign [location $iterm] x y
+      if {$y < $bank_y0 || $y > $bank_y1} {
+        continue
+      }
+      set best -1
+      for {set index 0} {$index < [llength $channels]} {incr index} {
+        set far_east [expr {[lindex $mouths $index] eq "west"}]
+        if {($far_east && $x > $bank_x1 && $x - $bank_x1 <= $far_reach)
+            || (!$far_east && $x < $bank_x0 && $bank_x0 - $x <= $far_reach)} {
+          if {$best < 0 || abs($y - [lindex $channels $index 0]) < abs($y - [lindex $channels $best 0])} {
+            set best $index
+          }
+        }
+      }
+      if {$best >= 0} {
+        dict lappend beyond $best $iterm
+        lappend far_sinks "[[$iterm getInst] getName]:$best"
+      }
+    }
+  }
   for {set index 0} {$index < [llength $channels]} {incr index} {
     lassign [lindex $channels $index] y west east members
     set moved {}
@@ -148,6 +212,10 @@ foreach clock {clk_core clk_sample} {
     if {![llength $moved]} {
       continue
     }
+    set channel_sinks [llength $moved]
+    if {[dict exists $beyond $index]} {
+      lappend moved {*}[dict get $beyond $index]
+    }
     set name "channel_tap_${clock}_[llength $taps]"
     set tap [odb::dbInst_create $block $tap_master $name]
     set net [odb::dbNet_create $block "${name}_net"]
@@ -158,18 +226,15 @@ foreach clock {clk_core clk_sample} {
       $iterm disconnect
       $iterm connect $net
     }
-    set west_reach [expr {abs($pin_x - $west) + abs($pin_y - $y)}]
-    set east_reach [expr {abs($pin_x - $east) + abs($pin_y - $y)}]
-    if {$west_reach <= $east_reach} {
-      set mouth west
+    set mouth [lindex $mouths $index]
+    if {$mouth eq "west"} {
       set x [expr {$west - $offset - [$tap_master getWidth]}]
     } else {
-      set mouth east
       set x [expr {$east + $offset}]
     }
     $tap setLocation $x [expr {$y - [$tap_master getHeight] / 2}]
     $tap setPlacementStatus PLACED
-    lappend taps "$name:[llength $moved]:$mouth"
+    lappend taps "$name:$channel_sinks+[expr {[llength $moved] - $channel_sinks}]:$mouth"
   }
 }
 

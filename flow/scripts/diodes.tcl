@@ -4,7 +4,13 @@
 # SRAM inputs whose gates the kit's stricter deck put at ratios up to 238
 # (route-11). An antenna cell is put beside each SRAM signal input and beside
 # each gate that an SRAM output drives.
-# Tied inputs and clock pins get none. A cell is named after its pin, so the
+# Clock pins get none. A tied SRAM input gets one only where its tie cell
+# stands farther than tie_diode_reach from the pin (design review P1): the
+# fence rows beside the banks hold about 2,500 tie cells, one a pin, and
+# legalization left some of them up to 300 um away, where the stricter deck
+# found 7 places over 200 on tied BIST address pins (route-12). Every tied
+# input got a cell in route-3 (3,579 cells in all), and global routing
+# overflowed over the north banks. A cell is named after its pin, so the
 # procedure can run again after any repair: a cell that a new buffer left on
 # the wrong net is joined to its pin's net again, and new pins get new cells.
 # Returns the number of cells added and joined again.
@@ -23,6 +29,26 @@ proc signal_net {net} {
     }
   }
   return 1
+}
+
+# an input tied by a cell that stands farther than tie_diode_reach from it
+proc far_tie {iterm} {
+  global tie_diode_reach
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  foreach driver [$net getITerms] {
+    set inst [$driver getInst]
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      set reach [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      return [expr {$reach > $tie_diode_reach * $dbu}]
+    }
+  }
+  return 0
 }
 
 # a site just outside the macro edge that holds the pin, or beside a cell
@@ -52,6 +78,10 @@ proc place_diodes {} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      if {[$iterm isInputSignal] && [far_tie $iterm]} {
+        lappend wanted [list [diode_name $inst [[$iterm getMTerm] getName]] $inst $iterm]
+        continue
+      }
       if {![signal_net $net]} {
         continue
       }
