@@ -68,6 +68,44 @@ proc diode_site {inst iterm} {
   return [list $x $y]
 }
 
+# Tie cells of SRAM inputs that stand farther than tie_diode_reach from their
+# pin are moved to the pin's site before global routing, and detailed
+# placement then takes them to the nearest free site. Antenna cells on every
+# such input instead (296 on route-12's tree database) crowded the channels,
+# and the global router's incremental pass stopped on a tie net there
+# (GRT-0183, trial on commit 8103842). Returns the number of cells moved.
+proc move_far_ties {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![far_tie $iterm]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads 0
+      set tie ""
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        } elseif {[$other isOutputSignal]} {
+          set tie [$other getInst]
+        }
+      }
+      if {$loads != 1 || $tie eq "" || [$tie isFixed] || [$tie isDoNotTouch]} {
+        continue
+      }
+      lassign [diode_site $inst $iterm] x y
+      $tie setLocation [expr {$x - [[$tie getMaster] getWidth] / 2}] $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
 proc place_diodes {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
