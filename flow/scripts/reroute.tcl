@@ -242,6 +242,29 @@ proc buffer_loaded_drivers {spef corner fraction buffer_cell} {
       lappend drivers $name
     }
   }
+  # The same holds for slew: route-14's base kept two pins over the slew
+  # limit at sign-off (2.649 ns against 2.507), an sg13g2_a221oi_1 driving
+  # 0.118 pF of extracted wire, which both routed passes' repair_design had
+  # found and not mended. The driver of each net with a pin over the slew
+  # limit on the scaled parasitics is buffered too.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits -corner $corner
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [reported_pin $name]
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $pin] != 1} {
+          continue
+        }
+      }
+      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      lappend drivers [get_full_name $pin]
+    }
+  }
   set buffered {}
   foreach name [lsort -unique $drivers] {
     if {[buffer_beside_driver [reported_pin $name] $buffer_cell loaded_driver_buffer loaded_driver_net]} {
