@@ -342,6 +342,41 @@ proc capture_registers {macro} {
   return [dict values [lsort -stride 2 -index 0 $by_name]]
 }
 
+# the registers that drive a bank's write-port inputs (A_DIN, A_ADDR, A_WEN,
+# A_MEN), through one buffer at most, in the order of their names
+proc write_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^A_(DIN|ADDR|WEN|MEN)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set inst [$source getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [driver [$input getNet]] ne "NULL"} {
+          set inst [[driver [$input getNet]] getInst]
+        }
+      }
+    }
+    if {[[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  set by_name [dict create]
+  foreach inst $found {
+    dict set by_name [$inst getName] $inst
+  }
+  return [dict values [lsort -stride 2 -index 0 $by_name]]
+}
+
 proc clock_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isClocked]} {
@@ -409,23 +444,31 @@ proc place_beside {inst macro pin} {
 # Each bank's B_CLK joins the leaf that clocks most of the bank's capture
 # registers, so that the macro and the registers that capture B_DOUT share
 # one leaf.
+# Bank write clocks (design review P2)
+# Each bank's A_CLK joins the leaf that clocks most of the registers that
+# drive its write port. With a buffer of its own off the net above the
+# nearest leaf, as the other SRAM clock pins have, A_CLK of banks 4 and 6
+# arrived 0.083 ns after the last clk_sample register, and took clk_sample's
+# skew with SRAM pins to 0.372 ns, against 0.289 ns over registers (trial
+# route-13a on the routed database before repair).
 set joined {}
 set sram_buffers {}
 set leaf_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach {macro clock_pin gate_net} $sram_pins {
   set pin_name [[$clock_pin getMTerm] getName]
-  if {$pin_name eq "B_CLK" && [string match *u_bank.u_macro [$macro getName]]} {
+  if {$pin_name in {A_CLK B_CLK} && [string match *u_bank.u_macro [$macro getName]]} {
     set counts {}
-    foreach reg [capture_registers $macro] {
+    set registers [expr {$pin_name eq "B_CLK" ? [capture_registers $macro] : [write_registers $macro]}]
+    foreach reg $registers {
       set net [clock_net $reg]
       if {$net ne "NULL"} {
         dict incr counts [$net getName]
       }
     }
     if {![dict size $counts]} {
-      error "[$macro getName]: no capture register found on B_DOUT"
+      error "[$macro getName]/$pin_name: no register found on its port"
     }
-    # most capture registers first; leaves with as many, by name
+    # most of those registers first; leaves with as many, by name
     set ranked [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]]
     set best ""
     foreach {name count} $ranked {
@@ -437,13 +480,13 @@ foreach {macro clock_pin gate_net} $sram_pins {
     }
     if {$best eq ""} {
       set best [$block findNet [lindex $ranked 0]]
-      puts "warning: [$macro getName]: every capture leaf is full; B_CLK joins [$best getName]"
+      puts "warning: [$macro getName]: every leaf of its port's registers is full; $pin_name joins [$best getName]"
     }
     $clock_pin connect $best
-    # the leaf buffer moves beside the pin, so that B_CLK is its nearest sink
-    # and the read path gains the wire to the capture registers
+    # the leaf buffer moves beside the pin, so that the pin is its nearest
+    # sink; for B_CLK the read path gains the wire to the capture registers
     place_beside [[driver $best] getInst] $macro $clock_pin
-    lappend joined "[$macro getName]:[dict get $counts [$best getName]]/[dict size $counts]"
+    lappend joined "[$macro getName]/$pin_name:[dict get $counts [$best getName]]/[dict size $counts]"
     continue
   }
 
@@ -747,5 +790,5 @@ foreach name [dict keys $tree_cells] {
     incr buffers
   }
 }
-log_status 4_1_cts $start [format "channel taps %s; %d gate roots moved beside their gates; %d buffers for fanout; %d gates split into %d; %d tree cells, %d delay buffers, %d balance buffers (skew %s); %d moved over 50 um in legalization (at most %.0f um); %d SRAM clock buffers; %d bins over %d%% spread; B_CLK on capture leaves (bank:registers on leaf/leaves): %s" \
+log_status 4_1_cts $start [format "channel taps %s; %d gate roots moved beside their gates; %d buffers for fanout; %d gates split into %d; %d tree cells, %d delay buffers, %d balance buffers (skew %s); %d moved over 50 um in legalization (at most %.0f um); %d SRAM clock buffers; %d bins over %d%% spread; bank clock pins on the leaves of their port's registers (bank/pin:registers on leaf/leaves): %s" \
   [join $taps { }] $gate_roots $fanout_buffers $split_gates $gates_after $buffers $delays $balance_buffers [join $balance_report {, }] $moved_far $moved_max [llength $sram_buffers] $dense $density_limit [join $joined { }]]
