@@ -111,12 +111,12 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - The kit's stricter antenna deck found 6 places over a ratio of 200 inside SRAM layouts, 3 over 220 (worst 238.3), and was run only by hand on the base GDS.
      - high
      - An ``sg13g2_antennanp`` beside each SRAM signal input and each gate that an SRAM output drives, placed before global routing and joined to its pin's net again after every repair. The deck is a step of ``make signoff`` on the GDS of both revisions.
-     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Open (``signoff/pending``, one attempt).
+     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Second attempt, route-14: tie cells that stand over 100 um from their SRAM pin move to it before global routing (273), and a tied input whose tie cell is still far gets an antenna cell; the seven places are gone, and one new place stands at 201.2 on the ``GATE`` input of the clock gate ``u_refine.u_gate_pass.u_cell``, a net that touches no SRAM (none over 220: the check passes). Route-13, which put an antenna cell on every far tied input instead, stopped in global routing. Open (``signoff/pending``, two attempts).
    * - P2
      - ``clk_sample`` skew of 0.572 ns against 0.35 ns after 0.172 ns at the tree stage. Every channel tap stood at the channel's east mouth, 1.5 mm from the ``clk_sample`` pin on the west edge.
      - medium
      - Each clock is tapped at the channel mouth nearest its pin. The clock report gives arrivals by subtree and the earliest and latest pins. On route-11's routed database it shows the spread in the spine, not in the channels: from ``u_capture.seq_count`` at the west edge (2.466 ns) to ``u_capture.seg_words`` behind copies of the payload clock gate at (780, 1455) um (3.044 ns).
-     - clock report: route-12 gives 0.236 ns on ``clk_core`` and 0.525 ns on ``clk_sample``. The channels lie within 0.162 ns, and the spread is in the spine, set by two ``u_capture.wr_en`` registers east of the bank block behind a long-wire buffer. Open (``signoff/pending``, one attempt).
+     - clock report: route-12 gives 0.236 ns on ``clk_core`` and 0.525 ns on ``clk_sample``. The channels lie within 0.162 ns, and the spread is in the spine, set by two ``u_capture.wr_en`` registers east of the bank block behind a long-wire buffer. Second attempt, route-14: registers beyond the channels' far mouth join the channel's tap; the spine falls to 0.317 ns, and ``A_CLK`` of banks 4 and 6, each behind a buffer of its own, take the skew with SRAM pins to 0.377 ns. Third, on branch ``release-1.1-write-clocks``: each bank's ``A_CLK`` on the leaf of its write-port registers, 0.293 ns on trial route-14a before the routed repair, and route-15, a clean ``make -k signoff`` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; ``runs/route_15_clocks.txt``), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns). Open (``signoff/pending``, two attempts in a clean run).
    * - P3
      - 92 of 1,243 bins of 50 um over 70% density on the final database, worst 96.6% in the band of register-port flops at the north pins, which were packed at 3.84 um into 438 of the 737 um free.
      - medium
@@ -126,7 +126,7 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - Bank reads had 0.14 ns of wire and buffer behind ``B_DOUT`` in six banks, and the set of slow banks changed between runs. The pending row held them to 0.35 ns at 8.0128 ns, which is not the specification's bar (0.35 ns at 120 MHz, where they kept 0.639 ns).
      - low
      - The 32 capture registers of each bank are fixed under their pins in the two fence rows next to the bank through placement. The placement report gives the pin-to-register length of every bank. The pending row is removed.
-     - placement report and routed report: in route-12 the capture registers lie at most 61.5 um from their pins at placement, no bank has more than 0.003 ns behind ``B_DOUT``, and the reads keep 0.705 ns at 8.3333 ns. Closed.
+     - placement report and routed report: in route-12 the capture registers lie at most 61.5 um from their pins at placement, no bank has more than 0.003 ns behind ``B_DOUT``, and the reads keep 0.705 ns at 8.3333 ns.. Route-14: banks 0 and 2 have 0.149 and 0.159 ns behind ``B_DOUT``, after the routed repair buffered drivers over 80% of their capacitance limit, ``B_DOUT`` pins among them; the reads keep 0.555 ns at 8.3333 ns. Closed against the specification's bar; the wire is a weakness.
    * - P5
      - One macro path kept 0.337 ns at 8.3333 ns against 0.35 ns (refine SRAM ``A_DOUT[30]`` to ``u_refine.next_word[30]``).
      - medium
@@ -147,3 +147,8 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - low
      - The sub-make is told that the revision's database and GDS are old. The count includes nets whose wires the repair had already removed.
      - the round status lines of route-12's late change (run record late change on route-12). The sub-make's ``-o`` was not tried with an out-of-date base; in route-12 it rebuilt nothing
+   * - P9
+     - Route-14's base failed the sign-off command's slew item: 2 pins at 2.649 ns against 2.507 at the slow corner, an ``sg13g2_a221oi_1`` of the bank read multiplexer (inputs ``u_read.select_hi[5]`` and bank 1's read data) east of the bank block driving 0.118 pF of extracted wire. Both routed repair passes had found it and left it. Route-15 shows the same on the gate beside it (2.576 ns).
+     - high
+     - The driver of each net with a pin over the slew limit, on the parasitics scaled by 1/0.8, gets a buffer beside it, as capacitance misses already do (branch ``release-1.1-slew``, commit 5d8091a).
+     - route-14b, the routed passes of that commit on route-14's databases: on route-14b's result the sign-off command's ``electrical`` check passed (19 of 19 items) and ``slack`` gave setup +0.256 ns and hold +0.003 ns (``runs/route_14b.txt``). Open (``signoff/pending``), not yet in a clean run.

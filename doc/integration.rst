@@ -445,6 +445,8 @@ The views carry the timing of the database they are built from.
 Open items
 ----------
 
+A later run of the flow, route-14 (commit 3522596, run record route-14), moved far tie cells of SRAM inputs to their pins and clocked two far ``clk_sample`` registers through a bank channel. It is not a release: its base failed the sign-off command's slew item on two pins (2.649 ns against 2.507 at the slow corner), its ``clk_sample`` skew is 0.377 ns with SRAM pins (0.317 ns over registers), and the stricter antenna deck gives one place at 201.2 on a clock gate's enable, none over 220. Pins, views and the figures of this manual stay route-12's.
+
 The base revision of route-12 passes every check of the sign-off command and every check of the project's own but two:
 
 .. list-table::

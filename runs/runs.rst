@@ -284,6 +284,78 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 0 router markers; KLayout main rules clean
      - 1.149 mm2
      - not read
+   * - route-13
+     - 8103842 (clean clone)
+     - stopped in global routing: GRT-0183 on a tie net in a bank channel, after antenna cells on 296 far tied SRAM inputs
+     - 2370 x 1975
+     - -0.009 ns (placement)
+     - not read
+     - -0.295 ns (4_cts)
+     - +0.062 ns (4_cts)
+     - not routed
+     - not routed
+     - not read
+     - 53.3% (placement)
+   * - route-13a
+     - 8103842's tree stage and 3522596's global-routing stage from route-12's placement (trial, CPUs 8-14, 7 threads)
+     - routed; clock report on the routed database before repair; no sign-off
+     - 2370 x 1975
+     - not read
+     - not read
+     - -0.425 ns (5_1_grt)
+     - -0.085 ns (5_1_grt)
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+   * - route-14
+     - 3522596 (clean clone, make -k signoff)
+     - GDS and base sign-off, SIGNOFF FAIL (electrical: 2 pins over the slew limit); stopped in the late change's first round
+     - 2370 x 1975
+     - +0.252 ns (sign-off, extracted)
+     - 0
+     - -0.068 ns (routed report, before the late change)
+     - +0.003 ns, passes at every corner (sign-off)
+     - 0
+     - 0 router markers; KLayout main rules clean
+     - 1.151 mm2
+     - 56.1%
+   * - route-14a
+     - 41204ab (branch release-1.1-write-clocks) from route-12's placement (trial, CPUs 8-14, 7 threads)
+     - routed; clock report on the routed database before repair; no sign-off
+     - 2370 x 1975
+     - not read
+     - not read
+     - -0.534 ns (5_1_grt)
+     - -0.093 ns (5_1_grt)
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+   * - route-14b
+     - 5d8091a (branch release-1.1-slew), routed passes again on a copy of route-14's build (trial, CPUs 0-7)
+     - GDS; sign-off electrical and slack only, both PASS
+     - 2370 x 1975
+     - +0.256 ns (sign-off slack)
+     - 0
+     - not read
+     - +0.003 ns (sign-off slack, fast)
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+   * - route-15
+     - 41204ab (branch release-1.1-write-clocks, clean clone, make -k signoff on CPUs 8-14)
+     - GDS and base sign-off, SIGNOFF FAIL (electrical: 2 pins over the slew limit); clock report on its final database clk_sample 0.296 ns
+     - 2370 x 1975
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - not read
+     - not read
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
@@ -310,7 +382,7 @@ The ``ROWS = 2`` row is the floorplan stage's log of the frozen RTL (commit 7e14
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, that of route-11 and route-11b in ``route_11.rst`` and ``eco_route_11.rst``, that of route-11r in ``route_11_long_nets.txt`` and ``route_11_clock_subtrees.txt``, that of route-12a and route-12b in ``route_12a.rst``, that of route-12 and route-12c in ``route_12.rst`` and ``eco_route_12.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, that of route-11 and route-11b in ``route_11.rst`` and ``eco_route_11.rst``, that of route-11r in ``route_11_long_nets.txt`` and ``route_11_clock_subtrees.txt``, that of route-12a and route-12b in ``route_12a.rst``, that of route-12 and route-12c in ``route_12.rst`` and ``eco_route_12.rst``, that of route-13 and route-13a in ``route_13.rst``, that of route-14, route-14a, route-14b and route-15 in ``route_14.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
 
 Last RTL changes before freeze
 ------------------------------

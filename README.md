@@ -6,7 +6,9 @@
 
 Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin, and local density held at every stage. Run route-12 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8 FLOW_CPUS=0-7` in a clean clone of commit b64f502, with an empty build folder and HOME (`runs/route_12.rst`).
 
-**The design is not signed off, and release 1.1 is not declared.** The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause so far (see Open items): the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna` and `eco-strict-antenna` and from nothing else (it took 4 hours 37 minutes). The late change to 124.8 MHz, in the same make, gives SIGNOFF PASS with 66 cells added or moved (`runs/eco_route_12.rst`).
+**The design is not signed off, and release 1.1 is not declared.** Route-14, one clean `make -k signoff` of commit 3522596 with the second attempts at both open items (`runs/route_14.rst`), failed the sign-off command on the base revision: two pins over the slew limit at the slow corner (2.649 ns against 2.507), on one net that both routed repair passes had found and left. It cut the stricter antenna deck's places on the base GDS from 7 to 1 (201.2, under the 220 that may stand, so the check passes and the goal of none over 200 is missed by one) and `clk_sample`'s skew from 0.525 to 0.377 ns, now set by two bank `A_CLK` pins (0.317 ns over registers alone). Two fixes followed, and commit f9b24a3 merges them; neither has yet been part of a clean `make -k signoff` that also has the other (see Open items): a buffer beside each driver over the slew limit on the routed database (route-14b: the sign-off command's `electrical` check passes on route-14's rebuilt final database), and each bank's `A_CLK` on the leaf of its write-port registers (route-15, a clean run of that change alone: `clk_sample` 0.296 ns, but the same slew miss). The figures below stay route-12's, the last run whose two revisions passed the sign-off command.
+
+The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause so far (see Open items): the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna` and `eco-strict-antenna` and from nothing else (it took 4 hours 37 minutes). The late change to 124.8 MHz, in the same make, gives SIGNOFF PASS with 66 cells added or moved (`runs/eco_route_12.rst`).
 
 - Base revision, 120 MHz: SIGNOFF PASS for `signoff/sts.toml` in both modes, 29 checks (`runs/route_12_signoff.txt`). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks (`runs/route_12_release.txt`).
 - Late change, 124.8 MHz: rounds 1 and 2 on a copy of route-12's routed base in the same make, from -0.041 ns at 8.0128 ns on the base: SIGNOFF PASS for `signoff/sts_eco.toml`, 30 checks, setup +0.075 ns and hold +0.031 ns, 62 cells added and 4 moved (`runs/eco_route_12.rst`). `signoff run --release` on it: SIGNOFF PASS, 31 checks (`runs/eco_route_12_release.txt`).
@@ -19,17 +21,17 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 |---|---|---|---|---|
 | Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks | PASS, 29 checks | `runs/route_12_signoff.txt` |
 | Routed setup and hold, every corner, both modes | no negative slack | met; setup +0.279 ns at 8.3333 ns (slow), hold +0.001 ns (fast) | +0.337 / +0.050 ns | sign-off |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over | 0 | sign-off |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over (route-14: **2 slew pins over, sign-off FAIL**) | 0 | sign-off, `runs/route_14_signoff.txt` |
 | Ports without a buffer | none | 0 | 0 | sign-off |
 | Clock pin slew, typical | at most 150 ps | 68.7 ps | 75.3 ps | sign-off |
 | Port-register skew | at most 0.5 ns (clk_reg 0.75 ns) | 0.168 ns | 0.200 ns | sign-off |
-| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.236 ns met / **0.525 ns missed** | 0.264 / 0.572 ns | clock report, `runs/route_12_clocks.txt` |
+| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.236 ns met / **0.525 ns missed** (route-14: 0.234 / **0.377 ns**) | 0.264 / 0.572 ns | clock report, `runs/route_12_clocks.txt`, `runs/route_14_clocks.txt` |
 | Insertion delay, clk_core, slow | about 2.5 ns or less | 2.447 to 2.683 ns, mean 2.535 ns | 2.547 to 2.811 ns, mean 2.650 ns | clock report |
 | Macro paths at 8.3333 ns | none under 0.35 ns | 0 of 1,130 under, worst 0.486 ns | 1 under, 0.337 ns | `runs/route_12_final_8.3333.txt` |
 | Bank read paths (256) at 8.3333 ns | at least 0.35 ns | 0.705 ns, wire behind `B_DOUT` at most 0.003 ns | 0.639 ns, wire up to 0.152 ns | same |
 | SRAM input hold, slow / fast | no negative slack | +0.064 / +0.001 ns with 724 delay cells | +0.154 / +0.050 ns, 950 | routed report |
 | Local placement density, 50 um bins | at most 70% at placement, after the tree and at the end | 0 bins over at each; worst 63.7%, 64.0% and 65.3% | 92 bins over at the end, worst 96.6% | floorplan check |
-| Stricter antenna deck, base GDS | no place over 200, none over 220 | **7 over 200, 2 over 220, worst 230.8, all on tied BIST address pins; missed** | 6 over 200, 3 over 220 | `runs/route_12_strict_antenna.txt` |
+| Stricter antenna deck, base GDS | no place over 200, none over 220 | **7 over 200, 2 over 220, worst 230.8, all on tied BIST address pins; missed** (route-14: **1 over 200, at 201.2**, none over 220) | 6 over 200, 3 over 220 | `runs/route_12_strict_antenna.txt`, `runs/route_14_strict_antenna.txt` |
 | Spare cells | every register within about 200 um of a module, about 1.5% of the cell area | 52 modules, pitch 259.5 x 241.9 um, 13,398 um2 (1.31%), farthest register 197.6 um | none | `runs/route_12_spares.txt` |
 | Throughput, last sample to accepted `res_last` | at most 33,000 core cycles | 31,614 | 31,614 | bench `test=workload` |
 | Refine turnaround | at most 100 cycles | 50 | 50 | bench `test=workload` |
@@ -49,8 +51,9 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 
 The items below stand in `signoff/pending` with their figures and causes.
 
-- **`clk_sample` skew**, 0.525 ns at the slow corner against 0.35 ns. The clock report now gives arrivals by subtree: the two channel subtrees lie within 0.162 and 0.031 ns, and the whole spread is in the spine, from `u_capture.seq_count[0]` at the west edge (2.632 ns) to `u_capture.wr_en[5]` and `wr_en[7]`, two registers east of the bank block at about (1,600, 460) um, fed through a long-wire buffer of the tree (3.157 ns). Without those two the spread is 0.318 ns. Route-12c, a side branch that spreads density ahead of the repairs, gave 0.397 ns, its spread in the spine too (`runs/route_12.rst`). Release 1.1's attempt put each channel tap at the mouth nearest its clock pin, as the cause was first stated; it tightened the channels but not the spine. The next attempt is at these far registers of the spine, for instance a placement region that keeps `u_capture` west of the bank block's east edge.
-- **Stricter antenna deck**, 7 places over a ratio of 200 on the base GDS, 2 over 220 (worst 230.8), every one on a tied BIST address pin of bank 0, 3 or 5 (`B_BIST_ADDR[4]` to `[6]`, `A_BIST_ADDR[5]`), each tied by its own `sg13g2_tielo` through 193 to 226 um of wire (`runs/route_12_strict_antenna.txt`). The antenna cells of release 1.1 went to SRAM signal inputs and SRAM-driven gates only, since route-3's cells on tied inputs too had overflowed global routing, and none of route-11's six places, all on signal inputs, is left. The next attempt puts a cell on the tied inputs as well, or places each tie cell at its pin.
+- **Slew at sign-off**, route-14's base: 2 pins over the slew limit at the slow corner (2.649 ns against 2.507), an `sg13g2_a221oi_1` of the bank read multiplexer (inputs `u_read.select_hi[5]` and bank 1's read data) east of the bank block driving 0.118 pF of wire; route-15 has the same on the neighbouring gate (2.576 ns). Both routed repair passes' `repair_design` found such misses and left them, since after it buffers a net whose parasitics come from a SPEF the driver keeps the net's extracted load. The routed repair already gives a buffer beside the driver to each capacitance miss for that reason. Branch `release-1.1-slew` (commit 5d8091a) does the same for slew misses; route-14b ran that commit's routed passes on route-14's databases, and the sign-off command's `electrical` check then passed (19 of 19 items), with setup +0.256 ns and hold +0.003 ns from its `slack` check (`runs/route_14b.txt`); not yet in a clean run. Route-12 (commit b64f502) had no such pin.
+- **`clk_sample` skew**, 0.377 ns at the slow corner in route-14 against 0.35 ns (0.317 ns over registers). Attempts at the cause: route-12 tapped each channel at the mouth nearest the clock pin (0.525 ns, the spread in the spine, set by `u_capture.wr_en[5]` and `wr_en[7]` east of the bank block); route-14 joined those registers to the channel tap (spine 0.317 ns, `runs/route_14.rst`), and the skew is now set by `A_CLK` of banks 4 and 6, each behind a buffer of its own hung one level above the nearest leaf, 0.059 ns after the last register. The third, on branch `release-1.1-write-clocks` (commit 41204ab), joins each bank's `A_CLK` to the leaf of the registers that drive its write port, as `B_CLK` joins its capture registers' leaf: 0.293 ns on trial route-14a's routed database before repair, and route-15, a clean `make -k signoff` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; `runs/route_15_clocks.txt`), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns). Commit f9b24a3 on `main` merges both branches and has not run in full.
+- **Stricter antenna deck**, route-14: 1 place over 200 on the base GDS, at 201.2, on the `GATE` input of the clock gate `u_refine.u_gate_pass.u_cell`, a net that touches no SRAM; none over 220, so the check passes and the goal of none over 200 is missed by that one (`runs/route_14_strict_antenna.txt`). Route-12's seven places on tied BIST pins are gone: the tie cells, which legalization had left up to 300 um from their pins, move to the pins before global routing (273 in route-14), and a tied input whose tie cell is still far gets an antenna cell. Route-13 had tried an antenna cell on every far tied input instead (296) and stopped in global routing (GRT-0183, `runs/route_13.rst`).
 
 ## Release 1.1 (not declared)
 
@@ -65,7 +68,9 @@ The RTL, outline, macro placement and supplies are those of release 1.0. What ch
 - Clock taps: each channel of each clock is tapped at the mouth nearest the clock pin (`clk_sample` at the west mouth), and the clock report gives arrivals by subtree.
 - The north band of long wires in route-4 to route-11's pictures is named in `runs/route_11_long_nets.txt`: 353 nets in the north half with over 500 um of horizontal wire, mostly on Metal5, led by row 1's datapath, refine to its result stream and the bank reads to `u_read`. Every run's final reports now list them.
 
-Release 1.1 is not declared, because the `clk_sample` skew and the stricter antenna deck miss their targets with one attempt at each cause, and the requirements let a release go on with a miss only after three. The commits after b64f502 change records and documents and one comment of the antenna-cell procedure; that comment is an input of the global-routing stage, so `make` at a later commit runs that stage and those after it again. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
+Route-14 (commit 3522596) added the second attempts: far tie cells of SRAM inputs moved to their pins before global routing, and `clk_sample` registers beyond the far mouth of the bank channels on the channel's tap.
+
+Release 1.1 is not declared. Route-14's base fails the sign-off command's slew item, the `clk_sample` skew and the stricter antenna deck miss their targets after two attempts at each cause, and the requirements let a release go on with a miss only after three. After 3522596, `main` merges the branches `release-1.1-slew` and `release-1.1-write-clocks` (commit f9b24a3, not run in full; `make` at it runs the tree stage and all after it again), and the later commits change records, documents and `signoff/pending`. Between b64f502 and 3522596, commit 3619216 changed only a comment of the antenna-cell procedure. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
 
 ## Release 1.0
 
@@ -87,14 +92,14 @@ These items stand in `signoff/pending` and under Targets and results. The later 
 
 Route-4's 1.9 ns of `clk_core` skew came from clock gates that each drove up to 1,766 registers spread over the die. The tree stage (`flow/scripts/cts.tcl`) now splits such gates into copies placed among their registers, feeds the sinks inside the bank channels from a buffer at each channel's mouth (no vertical clock layer crosses an SRAM), takes the SRAM clock pins off the tree and rejoins them beside the pin, splits nets over the fanout limit, and balances subtrees on parasitics from a global route. A stage on the routed database (`flow/scripts/repair_routed.tcl`) repairs slew, capacitance, setup at 8.0128 ns and hold at both corners, and reroutes what changed. It runs twice: the second pass times the first one's database on a new extraction, since the first pass's new routes change the coupling of nets around them, and in route-9 and route-9b that had left a capacitance miss and a hold miss at sign-off (`runs/route_9.rst`). In route-11 the second pass found a hold miss of -0.176 ns and 11 overloaded drivers and mended them. It times against parasitics extracted in a process of its own, with the kit's via resistances and the sign-off command's spread of wire capacitance over the corners. Delay cells are kept out of its fanout buffering. Each driver whose extracted load is over 80% of its capacitance limit gets a buffer beside it, since `repair_design` cannot mend a net whose parasitics come from a SPEF. The routed repair, the late change's rounds, the own reports and the hand-off SPEF share one extraction (`flow/scripts/spef.tcl`). The steps and their effect are in `runs/route_5.rst` to `runs/route_11.rst`. Up to commit c190c50 the tree stage gave a different tree on each run of the same placed database (315, 340 and 321 balance buffers in three runs). The cause was the leaf that each bank's `B_CLK` joins: every bank has eight capture leaves with four capture registers each, and the tie was broken in the order of odb handles, which are memory addresses. Commit b74feb8 ranks them by name, and two runs of the stage on route-8's placed database then gave the same database bytes (`runs/route_8.rst`, section The tree stage does not repeat). Route-11 and route-11b, two clean runs side by side at 8 threads, gave the same bytes through detailed routing (`runs/route_11.rst`, section Repeatability).
 
-| Figure, slow corner | route-4 | route-5 | route-6 | route-7 | route-8 | route-11 | route-12 |
-|---|---|---|---|---|---|---|---|
-| Setup WNS at 8.3333 ns, sign-off | -1.434 ns | -0.301 ns | +0.107 ns | +0.207 ns | +0.323 ns | +0.337 ns | +0.279 ns |
-| Hold WNS, sign-off | -0.222 ns (fast) | met | +0.027 ns | +0.039 ns | +0.048 ns | +0.050 ns | +0.001 ns |
-| clk_core / clk_sample skew, clock report | 1.918 / 0.718 ns | 1.103 / 0.367 ns | 0.435 / 0.402 ns | 0.232 / 0.525 ns (0.269 / 0.603 ns extracted as sign-off extracts) | 0.512 / 0.339 ns | 0.264 / 0.572 ns | 0.236 / 0.525 ns |
-| Slew / capacitance pins over | 184 / 138 | 75 / 86 | 3 / 18 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| Bank read slack at 8.0128 ns | 0.346 ns | 0.343 ns | 0.364 ns | 0.323 ns (0.313 ns) | 0.324 ns | 0.319 ns | 0.385 ns |
-| Sign-off verdict | FAIL | FAIL | OPEN (electrical) | PASS | PASS | PASS | PASS |
+| Figure, slow corner | route-4 | route-5 | route-6 | route-7 | route-8 | route-11 | route-12 | route-14 |
+|---|---|---|---|---|---|---|---|---|
+| Setup WNS at 8.3333 ns, sign-off | -1.434 ns | -0.301 ns | +0.107 ns | +0.207 ns | +0.323 ns | +0.337 ns | +0.279 ns | +0.252 ns |
+| Hold WNS, sign-off | -0.222 ns (fast) | met | +0.027 ns | +0.039 ns | +0.048 ns | +0.050 ns | +0.001 ns | +0.003 ns |
+| clk_core / clk_sample skew, clock report | 1.918 / 0.718 ns | 1.103 / 0.367 ns | 0.435 / 0.402 ns | 0.232 / 0.525 ns (0.269 / 0.603 ns extracted as sign-off extracts) | 0.512 / 0.339 ns | 0.264 / 0.572 ns | 0.236 / 0.525 ns | 0.234 / 0.377 ns |
+| Slew / capacitance pins over | 184 / 138 | 75 / 86 | 3 / 18 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | 2 / 0 |
+| Bank read slack at 8.0128 ns | 0.346 ns | 0.343 ns | 0.364 ns | 0.323 ns (0.313 ns) | 0.324 ns | 0.319 ns | 0.385 ns | 0.234 ns |
+| Sign-off verdict | FAIL | FAIL | OPEN (electrical) | PASS | PASS | PASS | PASS | FAIL (electrical) |
 
 Up to route-7 the clock and routed reports used the flow's nominal extraction, with 2-ohm vias and one RC corner. Route-8's and route-11's reports are extracted as the sign-off command extracts, and route-7's figures in parentheses were taken again that way (`runs/shared_extraction.rst`).
 
