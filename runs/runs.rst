@@ -346,14 +346,14 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - not read
    * - route-15
      - 41204ab (branch release-1.1-write-clocks, clean clone, make -k signoff on CPUs 8-14)
-     - GDS and base sign-off, SIGNOFF FAIL (electrical: 2 pins over the slew limit); clock report on its final database clk_sample 0.296 ns
+     - GDS and base sign-off, SIGNOFF FAIL (electrical: 2 pins over the slew limit; drc: 1 Metal2 spacing place); clock report on its final database clk_sample 0.296 ns
      - 2370 x 1975
-     - not read
-     - not read
-     - not read
-     - not read
+     - +0.261 ns (sign-off, extracted)
      - 0
-     - 0 router markers
+     - not read
+     - +0.0002 ns (sign-off, fast)
+     - 0
+     - 0 router markers; KLayout 1 place (M2.b)
      - not read
      - not read
 

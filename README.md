@@ -6,9 +6,9 @@
 
 Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin, and local density held at every stage. Run route-12 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8 FLOW_CPUS=0-7` in a clean clone of commit b64f502, with an empty build folder and HOME (`runs/route_12.rst`).
 
-**The design is not signed off, and release 1.1 is not declared.** Route-14, one clean `make -k signoff` of commit 3522596 with the second attempts at both open items (`runs/route_14.rst`), failed the sign-off command on the base revision: two pins over the slew limit at the slow corner (2.649 ns against 2.507), on one net that both routed repair passes had found and left. It cut the stricter antenna deck's places on the base GDS from 7 to 1 (201.2, under the 220 that may stand, so the check passes and the goal of none over 200 is missed by one) and `clk_sample`'s skew from 0.525 to 0.377 ns, now set by two bank `A_CLK` pins (0.317 ns over registers alone). Two fixes followed, and commit f9b24a3 merges them; neither has yet been part of a clean `make -k signoff` that also has the other (see Open items): a buffer beside each driver over the slew limit on the routed database (route-14b: the sign-off command's `electrical` check passes on route-14's rebuilt final database), and each bank's `A_CLK` on the leaf of its write-port registers (route-15, a clean run of that change alone: `clk_sample` 0.296 ns, but the same slew miss). The figures below stay route-12's, the last run whose two revisions passed the sign-off command.
+**The design is not signed off, and release 1.1 is not declared.** Route-14, one clean `make -k signoff` of commit 3522596 with the second attempts at both open items (`runs/route_14.rst`), failed the sign-off command on the base revision: two pins over the slew limit at the slow corner (2.649 ns against 2.507), on one net that both routed repair passes had found and left. It cut the stricter antenna deck's places on the base GDS from 7 to 1 (201.2, under the 220 that may stand, so the check passes and the goal of none over 200 is missed by one) and `clk_sample`'s skew from 0.525 to 0.377 ns, now set by two bank `A_CLK` pins (0.317 ns over registers alone). Two fixes followed, and commit f9b24a3 merges them; the first has not yet been in a clean `make -k signoff`, and the two together have not run (see Open items): a buffer beside each driver over the slew limit on the routed database (route-14b: the sign-off command's `electrical` check passes on route-14's rebuilt final database), and each bank's `A_CLK` on the leaf of its write-port registers (route-15, a clean run of that change alone: `clk_sample` 0.296 ns, but the same slew miss and one Metal2 spacing place at the sign-off DRC). The figures below stay route-12's, the last run whose two revisions passed the sign-off command.
 
-The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause so far (see Open items): the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna` and `eco-strict-antenna` and from nothing else (it took 4 hours 37 minutes). The late change to 124.8 MHz, in the same make, gives SIGNOFF PASS with 66 cells added or moved (`runs/eco_route_12.rst`).
+The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause at that time: the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna` and `eco-strict-antenna` and from nothing else (it took 4 hours 37 minutes). The late change to 124.8 MHz, in the same make, gives SIGNOFF PASS with 66 cells added or moved (`runs/eco_route_12.rst`).
 
 - Base revision, 120 MHz: SIGNOFF PASS for `signoff/sts.toml` in both modes, 29 checks (`runs/route_12_signoff.txt`). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks (`runs/route_12_release.txt`).
 - Late change, 124.8 MHz: rounds 1 and 2 on a copy of route-12's routed base in the same make, from -0.041 ns at 8.0128 ns on the base: SIGNOFF PASS for `signoff/sts_eco.toml`, 30 checks, setup +0.075 ns and hold +0.031 ns, 62 cells added and 4 moved (`runs/eco_route_12.rst`). `signoff run --release` on it: SIGNOFF PASS, 31 checks (`runs/eco_route_12_release.txt`).
@@ -52,7 +52,7 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 The items below stand in `signoff/pending` with their figures and causes.
 
 - **Slew at sign-off**, route-14's base: 2 pins over the slew limit at the slow corner (2.649 ns against 2.507), an `sg13g2_a221oi_1` of the bank read multiplexer (inputs `u_read.select_hi[5]` and bank 1's read data) east of the bank block driving 0.118 pF of wire; route-15 has the same on the neighbouring gate (2.576 ns). Both routed repair passes' `repair_design` found such misses and left them, since after it buffers a net whose parasitics come from a SPEF the driver keeps the net's extracted load. The routed repair already gives a buffer beside the driver to each capacitance miss for that reason. Branch `release-1.1-slew` (commit 5d8091a) does the same for slew misses; route-14b ran that commit's routed passes on route-14's databases, and the sign-off command's `electrical` check then passed (19 of 19 items), with setup +0.256 ns and hold +0.003 ns from its `slack` check (`runs/route_14b.txt`); not yet in a clean run. Route-12 (commit b64f502) had no such pin.
-- **`clk_sample` skew**, 0.377 ns at the slow corner in route-14 against 0.35 ns (0.317 ns over registers). Attempts at the cause: route-12 tapped each channel at the mouth nearest the clock pin (0.525 ns, the spread in the spine, set by `u_capture.wr_en[5]` and `wr_en[7]` east of the bank block); route-14 joined those registers to the channel tap (spine 0.317 ns, `runs/route_14.rst`), and the skew is now set by `A_CLK` of banks 4 and 6, each behind a buffer of its own hung one level above the nearest leaf, 0.059 ns after the last register. The third, on branch `release-1.1-write-clocks` (commit 41204ab), joins each bank's `A_CLK` to the leaf of the registers that drive its write port, as `B_CLK` joins its capture registers' leaf: 0.293 ns on trial route-14a's routed database before repair, and route-15, a clean `make -k signoff` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; `runs/route_15_clocks.txt`), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns). Commit f9b24a3 on `main` merges both branches and has not run in full.
+- **`clk_sample` skew**, 0.377 ns at the slow corner in route-14 against 0.35 ns (0.317 ns over registers). Attempts at the cause: route-12 tapped each channel at the mouth nearest the clock pin (0.525 ns, the spread in the spine, set by `u_capture.wr_en[5]` and `wr_en[7]` east of the bank block); route-14 joined those registers to the channel tap (spine 0.317 ns, `runs/route_14.rst`), and the skew is now set by `A_CLK` of banks 4 and 6, each behind a buffer of its own hung one level above the nearest leaf, 0.059 ns after the last register. The third, on branch `release-1.1-write-clocks` (commit 41204ab), joins each bank's `A_CLK` to the leaf of the registers that drive its write port, as `B_CLK` joins its capture registers' leaf: 0.293 ns on trial route-14a's routed database before repair, and route-15, a clean `make -k signoff` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; `runs/route_15_clocks.txt`), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns), and the sign-off DRC found one Metal2 spacing place (M2.b at (988.32, 1,447.07) um) that the router had not reported (`runs/route_15_signoff.txt`). Commit f9b24a3 on `main` merges both branches and has not run in full.
 - **Stricter antenna deck**, route-14: 1 place over 200 on the base GDS, at 201.2, on the `GATE` input of the clock gate `u_refine.u_gate_pass.u_cell`, a net that touches no SRAM; none over 220, so the check passes and the goal of none over 200 is missed by that one (`runs/route_14_strict_antenna.txt`). Route-12's seven places on tied BIST pins are gone: the tie cells, which legalization had left up to 300 um from their pins, move to the pins before global routing (273 in route-14), and a tied input whose tie cell is still far gets an antenna cell. Route-13 had tried an antenna cell on every far tied input instead (296) and stopped in global routing (GRT-0183, `runs/route_13.rst`).
 
 ## Release 1.1 (not declared)
