@@ -111,7 +111,7 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - The kit's stricter antenna deck found 6 places over a ratio of 200 inside SRAM layouts, 3 over 220 (worst 238.3), and was run only by hand on the base GDS.
      - high
      - An ``sg13g2_antennanp`` beside each SRAM signal input and each gate that an SRAM output drives, placed before global routing and joined to its pin's net again after every repair. The deck is a step of ``make signoff`` on the GDS of both revisions.
-     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Second attempt, route-14: tie cells that stand over 100 um from their SRAM pin move to it before global routing (273), and a tied input whose tie cell is still far gets an antenna cell; the seven places are gone, and one new place stands at 201.2 on the ``GATE`` input of the clock gate ``u_refine.u_gate_pass.u_cell``, a net that touches no SRAM (none over 220: the check passes). Route-13, which put an antenna cell on every far tied input instead, stopped in global routing. Open (``signoff/pending``, two attempts).
+     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Second attempt, route-14: tie cells that stand over 100 um from their SRAM pin move to it before global routing (273), and a tied input whose tie cell is still far gets an antenna cell; the seven places are gone, and one new place stands at 201.2 on the ``GATE`` input of the clock gate ``u_refine.u_gate_pass.u_cell``, a net that touches no SRAM (none over 220: the check passes). Route-13, which put an antenna cell on every far tied input instead, stopped in global routing. Route-15, with the same antenna flow, has no place over 200 on its base GDS. Open (``signoff/pending``, two attempts) until a run that passes sign-off shows the same.
    * - P2
      - ``clk_sample`` skew of 0.572 ns against 0.35 ns after 0.172 ns at the tree stage. Every channel tap stood at the channel's east mouth, 1.5 mm from the ``clk_sample`` pin on the west edge.
      - medium

@@ -53,7 +53,7 @@ The items below stand in `signoff/pending` with their figures and causes.
 
 - **Slew at sign-off**, route-14's base: 2 pins over the slew limit at the slow corner (2.649 ns against 2.507), an `sg13g2_a221oi_1` of the bank read multiplexer (inputs `u_read.select_hi[5]` and bank 1's read data) east of the bank block driving 0.118 pF of wire; route-15 has the same on the neighbouring gate (2.576 ns). Both routed repair passes' `repair_design` found such misses and left them, since after it buffers a net whose parasitics come from a SPEF the driver keeps the net's extracted load. The routed repair already gives a buffer beside the driver to each capacitance miss for that reason. Branch `release-1.1-slew` (commit 5d8091a) does the same for slew misses; route-14b ran that commit's routed passes on route-14's databases, and the sign-off command's `electrical` check then passed (19 of 19 items), with setup +0.256 ns and hold +0.003 ns from its `slack` check (`runs/route_14b.txt`); not yet in a clean run. Route-12 (commit b64f502) had no such pin.
 - **`clk_sample` skew**, 0.377 ns at the slow corner in route-14 against 0.35 ns (0.317 ns over registers). Attempts at the cause: route-12 tapped each channel at the mouth nearest the clock pin (0.525 ns, the spread in the spine, set by `u_capture.wr_en[5]` and `wr_en[7]` east of the bank block); route-14 joined those registers to the channel tap (spine 0.317 ns, `runs/route_14.rst`), and the skew is now set by `A_CLK` of banks 4 and 6, each behind a buffer of its own hung one level above the nearest leaf, 0.059 ns after the last register. The third, on branch `release-1.1-write-clocks` (commit 41204ab), joins each bank's `A_CLK` to the leaf of the registers that drive its write port, as `B_CLK` joins its capture registers' leaf: 0.293 ns on trial route-14a's routed database before repair, and route-15, a clean `make -k signoff` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; `runs/route_15_clocks.txt`), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns), and the sign-off DRC found one Metal2 spacing place (M2.b at (988.32, 1,447.07) um) that the router had not reported (`runs/route_15_signoff.txt`). Commit f9b24a3 on `main` merges both branches and has not run in full.
-- **Stricter antenna deck**, route-14: 1 place over 200 on the base GDS, at 201.2, on the `GATE` input of the clock gate `u_refine.u_gate_pass.u_cell`, a net that touches no SRAM; none over 220, so the check passes and the goal of none over 200 is missed by that one (`runs/route_14_strict_antenna.txt`). Route-12's seven places on tied BIST pins are gone: the tie cells, which legalization had left up to 300 um from their pins, move to the pins before global routing (273 in route-14), and a tied input whose tie cell is still far gets an antenna cell. Route-13 had tried an antenna cell on every far tied input instead (296) and stopped in global routing (GRT-0183, `runs/route_13.rst`).
+- **Stricter antenna deck**, route-14: 1 place over 200 on the base GDS, at 201.2, on the `GATE` input of the clock gate `u_refine.u_gate_pass.u_cell`, a net that touches no SRAM; none over 220, so the check passes and the goal of none over 200 is missed by that one (`runs/route_14_strict_antenna.txt`). Route-12's seven places on tied BIST pins are gone: the tie cells, which legalization had left up to 300 um from their pins, move to the pins before global routing (273 in route-14), and a tied input whose tie cell is still far gets an antenna cell. Route-13 had tried an antenna cell on every far tied input instead (296) and stopped in global routing (GRT-0183, `runs/route_13.rst`). Route-15, with the same antenna cells and tie moves, has no place over 200 on its base GDS (`runs/route_15_strict_antenna.txt`); the row stays until a run that passes sign-off shows the same.
 
 ## Release 1.1 (not declared)
 
