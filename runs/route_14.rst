@@ -55,4 +55,6 @@ Route-15
 
 Route-15 is ``make -k signoff RECORD=--record NUM_CORES=8 FLOW_CPUS=8-14`` in a clean clone of commit 41204ab (branch ``release-1.1-write-clocks``: route-14's flow, and each bank's ``A_CLK`` on the leaf of the registers that drive its write port), started beside route-14 on the other CPUs. Its clock report on the final database (``route_15_clocks.txt``, from the make; the same script run on a copy of that database while the base sign-off was still running gave the same figures) gives ``clk_sample`` 0.296 ns with SRAM pins (registers 1.998 to 2.294 ns, SRAM pins 2.146 to 2.288 ns) and ``clk_core`` 0.190 ns, both within 0.35 ns. Its base sign-off (``route_15_signoff.txt``) failed two checks, 27 passing: ``electrical`` on the same kind of net as route-14, ``_226549_/Y``, the ``sg13g2_a221oi_1`` beside route-14's, at 2.575 ns, and ``_226559_/A1`` at 2.576 ns, against 2.507; and ``drc``, with one Metal2 spacing place (M2.b, 0.21 um) at (988.32, 1,447.07) um, where the router had reported no violation. Setup was +0.261 ns at 8.3333 ns and hold +0.0002 ns at the fast corner, power 81.7 mW. The Metal2 place was not examined further; the cells there are ordinary logic (``_118822_``, ``_118825_``, ``_118828_``, ``_118857_``). Its routed report at 8.3333 ns (``route_15_final_8.3333.txt``) has no macro path under 0.35 ns (worst 0.435 ns), bank reads at 0.655 ns with 0.121 ns of wire and skew, and SRAM input hold at the fast corner down to 0.000 ns on the refine SRAM (route-12: 0.001 ns there); the banks, whose ``A_CLK`` moved, keep 0.006 to 0.034 ns. Its stricter antenna deck found no place over 200 on the base GDS (``route_15_strict_antenna.txt``, 1,359 s on 8 threads): route-14's one place on the clock gate's enable did not recur in this layout. Its stage log as far as it had run is ``route_15_stages.txt``.
 
+Route-15 was stopped during its late change, after its base sign-off, own checks, final reports, views and stricter deck had run; the late change has no record from it.
+
 Commit f9b24a3 on ``main`` merges the two branches. It has not run in full.
