@@ -332,14 +332,18 @@ proc capture_registers {macro} {
       }
     }
   }
-  # Sorted by name: the handles are memory addresses, so an order of
-  # handles changed from run to run and, through ties in the ranking below,
-  # so did the leaf that B_CLK joins (run route-8, tree stage).
-  set by_name [dict create]
-  foreach inst $found {
-    dict set by_name [$inst getName] $inst
+  return [by_name $found]
+}
+
+# Instances sorted by name, each once. The handles are memory addresses, so
+# an order of handles changed from run to run and, through ties in the
+# ranking below, so did the leaf that B_CLK joins (run route-8, tree stage).
+proc by_name {insts} {
+  set named [dict create]
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
   }
-  return [dict values [lsort -stride 2 -index 0 $by_name]]
+  return [dict values [lsort -stride 2 -index 0 $named]]
 }
 
 # the registers that drive a bank's write-port inputs (A_DIN, A_ADDR, A_WEN,
@@ -370,11 +374,7 @@ proc write_registers {macro} {
       lappend found $inst
     }
   }
-  set by_name [dict create]
-  foreach inst $found {
-    dict set by_name [$inst getName] $inst
-  }
-  return [dict values [lsort -stride 2 -index 0 $by_name]]
+  return [by_name $found]
 }
 
 proc clock_net {inst} {

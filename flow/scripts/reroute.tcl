@@ -219,6 +219,21 @@ proc reported_pin {name} {
   return $pin
 }
 
+# The names of the pins that report_check_types lists as violating the
+# check (max_capacitance or max_slew) at the corner, as the report gives them.
+proc violating_pins {check corner} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -no_line_splits -corner $corner
+  set report [sta::redirect_string_end]
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # repair_design cannot mend a capacitance miss on a net whose parasitics
 # come from a SPEF: after it buffers the net, the driver keeps the net's
 # extracted capacitance, so it sees no gain (route-7's first repair, on a
@@ -233,37 +248,24 @@ proc buffer_loaded_drivers {spef corner fraction buffer_cell} {
   scale_spef $spef $margined [expr {1.0 / $fraction}]
   read_spef -corner $corner $margined
 
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators -no_line_splits -corner $corner
-  set report [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      lappend drivers $name
-    }
-  }
+  set drivers [violating_pins max_capacitance $corner]
   # The same holds for slew: route-14's base kept two pins over the slew
   # limit at sign-off (2.649 ns against 2.507), an sg13g2_a221oi_1 driving
   # 0.118 pF of extracted wire, which both routed passes' repair_design had
   # found and not mended. The driver of each net with a pin over the slew
   # limit on the scaled parasitics is buffered too.
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -no_line_splits -corner $corner
-  set report [sta::redirect_string_end]
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      set pin [reported_pin $name]
-      if {[get_property $pin direction] ne "output"} {
-        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[llength $pin] != 1} {
-          continue
-        }
-      }
-      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  foreach name [violating_pins max_slew $corner] {
+    set pin [reported_pin $name]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $pin] != 1} {
         continue
       }
-      lappend drivers [get_full_name $pin]
     }
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend drivers [get_full_name $pin]
   }
   set buffered {}
   foreach name [lsort -unique $drivers] {
