@@ -70,7 +70,7 @@ The RTL, outline, macro placement and supplies are those of release 1.0. What ch
 
 Route-14 (commit 3522596) added the second attempts: far tie cells of SRAM inputs moved to their pins before global routing, and `clk_sample` registers beyond the far mouth of the bank channels on the channel's tap.
 
-Release 1.1 is not declared. Route-14's base fails the sign-off command's slew item, the `clk_sample` skew and the stricter antenna deck miss their targets after two attempts at each cause, and the requirements let a release go on with a miss only after three. After 3522596, `main` merges the branches `release-1.1-slew` and `release-1.1-write-clocks` (commit f9b24a3, not run in full; `make` at it runs the tree stage and all after it again), and the later commits change records, documents and `signoff/pending`. Between b64f502 and 3522596, commit 3619216 changed only a comment of the antenna-cell procedure. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
+Release 1.1 is not declared. Route-14's base fails the sign-off command's slew item, the `clk_sample` skew and the stricter antenna deck miss their targets after two attempts at each cause, and the requirements let a release go on with a miss only after three. After 3522596, `main` merges the branches `release-1.1-slew` and `release-1.1-write-clocks` (commit f9b24a3, not run in full; `make` at it runs the tree stage and all after it again), commit c8c3d44 gathers two repeated pieces of those fixes into procedures of their own with no change in behaviour (the tree stage gave the same database bytes on route-12's placement), and the other later commits change records, documents and `signoff/pending`. Between b64f502 and 3522596, commit 3619216 changed only a comment of the antenna-cell procedure. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
 
 ## Release 1.0
 
