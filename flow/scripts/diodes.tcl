@@ -3,8 +3,8 @@
 # kit's deck a diode that only a higher metal joins, so both passed nets into
 # SRAM inputs whose gates the kit's stricter deck put at ratios up to 238
 # (route-11). An antenna cell is put beside each SRAM signal input and beside
-# each gate that an SRAM output drives.
-# Clock pins get none. A tied SRAM input gets one only where its tie cell
+# each gate that an SRAM output drives, and beside the enable input of each
+# clock gate. Clock pins get none. A tied SRAM input gets one only where its tie cell
 # stands farther than tie_diode_reach from the pin (design review P1): the
 # fence rows beside the banks hold about 2,500 tie cells, one a pin, and
 # legalization left some of them up to 300 um away, where the stricter deck
@@ -134,6 +134,20 @@ proc place_diodes {} {
           }
         }
       }
+    }
+  }
+
+  # The enable input of each clock gate gets one too: its net comes from
+  # the enable logic, which may stand far from the gate at its registers,
+  # and the gate's small input took route-14's one place over 200 in the
+  # stricter deck (201.2 on u_refine.u_gate_pass.u_cell, design review P1).
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm GATE]
+    if {$iterm ne "NULL" && [signal_net [$iterm getNet]]} {
+      lappend wanted [list [diode_name $inst GATE] $inst $iterm]
     }
   }
 

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 
-# antenna cells at the SRAMs
+# antenna cells at the SRAMs and the clock gates
 # Route-3 put 3,579 of them, on tied SRAM inputs too, and global routing
 # overflowed over the north banks. Far tie cells are moved to their pins
 # first, and a tied input gets a cell only if its tie cell is still far
@@ -60,5 +60,5 @@ write_db $::env(FLOW_DIR)/5_1_grt.odb
 estimate_parasitics -global_routing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-log_status 5_1_grt $start [format "clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns; %d tie cells moved to their SRAM pins; %d antenna cells placed or joined again at the SRAMs; %d bins over %d%% spread" \
+log_status 5_1_grt $start [format "clk_core at %.4f ns: setup WNS %.3f ns, hold WNS %.3f ns; %d tie cells moved to their SRAM pins; %d antenna cells placed or joined again at the SRAMs and clock gates; %d bins over %d%% spread" \
   [get_property [get_clocks clk_core] period] $setup $hold $ties $diodes $dense $density_limit]
