@@ -111,7 +111,7 @@ endef
 $(eval $(call routed_pass,5_3_extract,5_3_repair,5_2_route))
 $(eval $(call routed_pass,5_4_extract,5_4_repair,5_3_repair))
 
-$(eval $(call flow_stage,6_final,5_4_repair,final))
+$(eval $(call flow_stage,6_final,5_4_repair,final,flow/drc_places.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl))
 
 .PHONY: cts grt route repair final gds
 cts: $(FLOW_DIR)/4_cts.odb

@@ -315,3 +315,127 @@ proc buffer_weak_drivers {margin slew_limit buffer_cell} {
   }
   return $buffered
 }
+
+# The wire of a net as a list of paths, each a list of {layer x y} points
+# in database units. A via ends a path's points on one layer and goes on
+# with the same point on the via's other layer. Patch rectangles are left out.
+proc wire_paths {wire} {
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set paths {}
+  set path {}
+  set layer ""
+  while {1} {
+    set op [$dec next]
+    switch -- $op {
+      0 - 1 - 2 {
+        # path, junction, short: a new path on the layer
+        if {[llength $path]} {
+          lappend paths $path
+        }
+        set path {}
+        set layer [[$dec getLayer] getName]
+      }
+      4 - 5 {
+        set point [expr {$op == 4 ? [$dec getPoint] : [$dec getPoint_ext]}]
+        lappend path [list $layer [lindex $point 0] [lindex $point 1]]
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$dec getVia] : [$dec getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        if {[llength $path]} {
+          lassign [lindex $path end] - x y
+          lappend paths $path
+          set path [list [list $layer $x $y]]
+        }
+      }
+      12 {
+        break
+      }
+    }
+  }
+  if {[llength $path]} {
+    lappend paths $path
+  }
+  return $paths
+}
+
+# The nets with a wire on the layer that passes within reach um of the
+# point (x, y) in um.
+proc nets_at_place {layer_name x y reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set r [expr {round($reach * $dbu)}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    foreach path [wire_paths [$net getWire]] {
+      set last {}
+      foreach point $path {
+        lassign $point layer qx qy
+        if {$layer ne $layer_name} {
+          set last {}
+          continue
+        }
+        if {$last eq ""} {
+          set last [list $qx $qy]
+        }
+        lassign $last lx ly
+        if {$px >= min($lx, $qx) - $r && $px <= max($lx, $qx) + $r
+            && $py >= min($ly, $qy) - $r && $py <= max($ly, $qy) + $r} {
+          set hit 1
+          break
+        }
+        set last [list $qx $qy]
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# The sign-off DRC can find a rule broken that the router does not check,
+# such as a notch within one net's Metal2 (route-15 and route-16, M2.b). The
+# nets with a wire within reach of each place lose their wires and are routed
+# again. A place with no such net, or a net that comes back with the same
+# wire, stops the stage, since the place would then stay. Returns the nets.
+proc reroute_drc_places {places reach report antennas} {
+  set nets {}
+  foreach place $places {
+    lassign $place layer x y
+    set found [nets_at_place $layer $x $y $reach]
+    if {![llength $found]} {
+      error "no $layer wire within $reach um of ($x, $y) um"
+    }
+    foreach net $found {
+      dict set before [$net getName] [wire_paths [$net getWire]]
+      lappend nets $net
+    }
+  }
+  set nets [lsort -unique $nets]
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  route_again $report $antennas
+  foreach net $nets {
+    set name [$net getName]
+    if {[$net getWire] ne "NULL" && [wire_paths [$net getWire]] eq [dict get $before $name]} {
+      error "net $name was routed again with the same wire"
+    }
+    puts "drc place: net $name routed again"
+  }
+  return [lmap net $nets {$net getName}]
+}
