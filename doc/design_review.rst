@@ -111,12 +111,12 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - The kit's stricter antenna deck found 6 places over a ratio of 200 inside SRAM layouts, 3 over 220 (worst 238.3), and was run only by hand on the base GDS.
      - high
      - An ``sg13g2_antennanp`` beside each SRAM signal input and each gate that an SRAM output drives, placed before global routing and joined to its pin's net again after every repair. The deck is a step of ``make signoff`` on the GDS of both revisions.
-     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Second attempt, route-14: tie cells that stand over 100 um from their SRAM pin move to it before global routing (273), and a tied input whose tie cell is still far gets an antenna cell; the seven places are gone, and one new place stands at 201.2 on the ``GATE`` input of the clock gate ``u_refine.u_gate_pass.u_cell``, a net that touches no SRAM (none over 220: the check passes). Route-13, which put an antenna cell on every far tied input instead, stopped in global routing. Route-15, with the same antenna flow, has no place over 200 on its base GDS. Open (``signoff/pending``, two attempts) until a run that passes sign-off shows the same.
+     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Second attempt, route-14: tie cells that stand over 100 um from their SRAM pin move to it before global routing (273), and a tied input whose tie cell is still far gets an antenna cell; the seven places are gone, and one new place stands at 201.2 on the ``GATE`` input of the clock gate ``u_refine.u_gate_pass.u_cell``, a net that touches no SRAM (none over 220: the check passes). Route-13, which put an antenna cell on every far tied input instead, stopped in global routing. Route-15, with the same antenna flow, has no place over 200 on its base GDS. Third attempt, commit fbd0d7f: an antenna cell beside the enable input of each of the 144 clock gates, placed before global routing; no run with it has reached the deck yet (route-18 was stopped in its routed repair, route-19 runs it). Open (``signoff/pending``) until a run that passes sign-off shows no place over 200.
    * - P2
      - ``clk_sample`` skew of 0.572 ns against 0.35 ns after 0.172 ns at the tree stage. Every channel tap stood at the channel's east mouth, 1.5 mm from the ``clk_sample`` pin on the west edge.
      - medium
      - Each clock is tapped at the channel mouth nearest its pin. The clock report gives arrivals by subtree and the earliest and latest pins. On route-11's routed database it shows the spread in the spine, not in the channels: from ``u_capture.seq_count`` at the west edge (2.466 ns) to ``u_capture.seg_words`` behind copies of the payload clock gate at (780, 1455) um (3.044 ns).
-     - clock report: route-12 gives 0.236 ns on ``clk_core`` and 0.525 ns on ``clk_sample``. The channels lie within 0.162 ns, and the spread is in the spine, set by two ``u_capture.wr_en`` registers east of the bank block behind a long-wire buffer. Second attempt, route-14: registers beyond the channels' far mouth join the channel's tap; the spine falls to 0.317 ns, and ``A_CLK`` of banks 4 and 6, each behind a buffer of its own, take the skew with SRAM pins to 0.377 ns. Third, on branch ``release-1.1-write-clocks``: each bank's ``A_CLK`` on the leaf of its write-port registers, 0.293 ns on trial route-14a before the routed repair, and route-15, a clean ``make -k signoff`` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; ``runs/route_15_clocks.txt``), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns). Open (``signoff/pending``, two attempts in a clean run).
+     - clock report: route-12 gives 0.236 ns on ``clk_core`` and 0.525 ns on ``clk_sample``. The channels lie within 0.162 ns, and the spread is in the spine, set by two ``u_capture.wr_en`` registers east of the bank block behind a long-wire buffer. Second attempt, route-14: registers beyond the channels' far mouth join the channel's tap; the spine falls to 0.317 ns, and ``A_CLK`` of banks 4 and 6, each behind a buffer of its own, take the skew with SRAM pins to 0.377 ns. Third, on branch ``release-1.1-write-clocks``: each bank's ``A_CLK`` on the leaf of its write-port registers, 0.293 ns on trial route-14a before the routed repair, and route-15, a clean ``make -k signoff`` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; ``runs/route_15_clocks.txt``), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns). Route-16, a clean run of both fixes merged (commit c595c62), gives 0.304 ns on ``clk_sample`` and 0.195 ns on ``clk_core`` with SRAM pins (``runs/route_16_clocks.txt``), but its base fails the sign-off DRC on one place (P10). Met by the third attempt; open (``signoff/pending``) until a run that passes sign-off shows it.
    * - P3
      - 92 of 1,243 bins of 50 um over 70% density on the final database, worst 96.6% in the band of register-port flops at the north pins, which were packed at 3.84 um into 438 of the 737 um free.
      - medium
@@ -151,4 +151,9 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - Route-14's base failed the sign-off command's slew item: 2 pins at 2.649 ns against 2.507 at the slow corner, an ``sg13g2_a221oi_1`` of the bank read multiplexer (inputs ``u_read.select_hi[5]`` and bank 1's read data) east of the bank block driving 0.118 pF of extracted wire. Both routed repair passes had found it and left it. Route-15 shows the same on the gate beside it (2.576 ns).
      - high
      - The driver of each net with a pin over the slew limit, on the parasitics scaled by 1/0.8, gets a buffer beside it, as capacitance misses already do (branch ``release-1.1-slew``, commit 5d8091a).
-     - route-14b, the routed passes of that commit on route-14's databases: on route-14b's result the sign-off command's ``electrical`` check passed (19 of 19 items) and ``slack`` gave setup +0.256 ns and hold +0.003 ns (``runs/route_14b.txt``). Open (``signoff/pending``), not yet in a clean run.
+     - route-14b, the routed passes of that commit on route-14's databases: on route-14b's result the sign-off command's ``electrical`` check passed (19 of 19 items) and ``slack`` gave setup +0.256 ns and hold +0.003 ns (``runs/route_14b.txt``). Route-16, a clean ``make -k signoff`` of commit c595c62: no pin over a limit, and the sign-off command asked for the pending row to go (``runs/route_16_signoff.txt``); the row left at commit 9abc585. Closed.
+   * - P10
+     - Route-15's and route-16's base failed the sign-off DRC on one Metal2 place (M2.b, 0.21 um) at (988.32, 1,447.07) um, where the router reported none: net ``_032863_`` leaves a via stack 5 nm off its track, and the via pads and wire form a stair whose corners the deck reads 0.2099 um apart within the one net, a notch that the router does not check. Route-18 (more cells placed, new routes) gave the net the same wire.
+     - high
+     - The final stage routes again the nets with a wire within 0.3 um of each place listed in ``flow/drc_places.tcl`` (read from the sign-off command's DRC report), and stops if a place has no such wire or a net comes back with the same wire (commit f28c0ba).
+     - on a copy of route-16's second routed repair database the stage routed ``_032863_`` again without the jog, 0 routing violations (``runs/route_16.rst``). The sign-off DRC on a layout from it: route-19, not yet run. Open.

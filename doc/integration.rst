@@ -445,7 +445,7 @@ The views carry the timing of the database they are built from.
 Open items
 ----------
 
-A later run of the flow, route-14 (commit 3522596, run record route-14), moved far tie cells of SRAM inputs to their pins and clocked two far ``clk_sample`` registers through a bank channel. It is not a release: its base failed the sign-off command's slew item on two pins (2.649 ns against 2.507 at the slow corner), its ``clk_sample`` skew is 0.377 ns with SRAM pins (0.317 ns over registers), and the stricter antenna deck gives one place at 201.2 on a clock gate's enable, none over 220. Pins, views and the figures of this manual stay route-12's.
+Later runs of the flow are not releases. Route-14 (commit 3522596, run record route-14) moved far tie cells of SRAM inputs to their pins and clocked two far ``clk_sample`` registers through a bank channel; its base failed the sign-off command's slew item on two pins (2.649 ns against 2.507 at the slow corner), its ``clk_sample`` skew is 0.377 ns with SRAM pins, and the stricter antenna deck gives one place at 201.2 on a clock gate's enable, none over 220. Route-16 (commit c595c62, run record route-16) adds a buffer beside each driver over the slew limit on the routed database and puts each bank's ``A_CLK`` on the leaf of its write-port registers: no pin over a limit, ``clk_sample`` 0.304 ns and ``clk_core`` 0.195 ns with SRAM pins, but the sign-off DRC finds one Metal2 notch within one net at (988.32, 1,447.07) um, which the final stage of commit f28c0ba routes again. Pins, views and the figures of this manual stay route-12's.
 
 The base revision of route-12 passes every check of the sign-off command and every check of the project's own but two:
 

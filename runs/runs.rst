@@ -356,6 +356,42 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 0 router markers; KLayout 1 place (M2.b)
      - not read
      - not read
+   * - route-16
+     - c595c62 (main: both fixes merged; clean clone, make -k signoff on CPUs 0-7, 8 threads)
+     - GDS, base sign-off SIGNOFF FAIL (electrical: only the pending slew row left over, no pin over a limit; drc: route-15's M2.b place again), own checks and final reports; stopped by hand in the stricter antenna deck
+     - 2370 x 1975
+     - +0.256 ns (sign-off, extracted)
+     - 0
+     - not read
+     - +0.004 ns (sign-off, fast)
+     - 0
+     - 0 router markers; KLayout 1 place (M2.b)
+     - 1.147 mm2
+     - 56.0%
+   * - route-17
+     - c595c62 (clean clone, CPUs 8-14, 7 threads)
+     - first routed repair; stopped by hand: its routed database before repair is route-16's, byte for byte
+     - 2370 x 1975
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+   * - route-18
+     - 9abc585 (clean clone, CPUs 0-14, 14 threads)
+     - second routed repair; stopped by hand: the M2.b net came out of routing with the same jog
+     - 2370 x 1975
+     - not read
+     - not read
+     - -0.489 ns (5_1_grt)
+     - -0.085 ns (5_1_grt)
+     - 0
+     - 0 router markers
+     - not read
+     - not read
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
@@ -382,7 +418,7 @@ The ``ROWS = 2`` row is the floorplan stage's log of the frozen RTL (commit 7e14
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, that of route-11 and route-11b in ``route_11.rst`` and ``eco_route_11.rst``, that of route-11r in ``route_11_long_nets.txt`` and ``route_11_clock_subtrees.txt``, that of route-12a and route-12b in ``route_12a.rst``, that of route-12 and route-12c in ``route_12.rst`` and ``eco_route_12.rst``, that of route-13 and route-13a in ``route_13.rst``, that of route-14, route-14a, route-14b and route-15 in ``route_14.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, that of route-11 and route-11b in ``route_11.rst`` and ``eco_route_11.rst``, that of route-11r in ``route_11_long_nets.txt`` and ``route_11_clock_subtrees.txt``, that of route-12a and route-12b in ``route_12a.rst``, that of route-12 and route-12c in ``route_12.rst`` and ``eco_route_12.rst``, that of route-13 and route-13a in ``route_13.rst``, that of route-14, route-14a, route-14b and route-15 in ``route_14.rst``, that of route-16, route-17 and route-18 in ``route_16.rst``, that of route-19 in ``route_19.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
 
 Last RTL changes before freeze
 ------------------------------

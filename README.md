@@ -6,7 +6,7 @@
 
 Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin, and local density held at every stage. Run route-12 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8 FLOW_CPUS=0-7` in a clean clone of commit b64f502, with an empty build folder and HOME (`runs/route_12.rst`).
 
-**The design is not signed off, and release 1.1 is not declared.** Route-14, one clean `make -k signoff` of commit 3522596 with the second attempts at both open items (`runs/route_14.rst`), failed the sign-off command on the base revision: two pins over the slew limit at the slow corner (2.649 ns against 2.507), on one net that both routed repair passes had found and left. It cut the stricter antenna deck's places on the base GDS from 7 to 1 (201.2, under the 220 that may stand, so the check passes and the goal of none over 200 is missed by one) and `clk_sample`'s skew from 0.525 to 0.377 ns, now set by two bank `A_CLK` pins (0.317 ns over registers alone). Two fixes followed, and commit f9b24a3 merges them; the first has not yet been in a clean `make -k signoff`, and the two together have not run (see Open items): a buffer beside each driver over the slew limit on the routed database (route-14b: the sign-off command's `electrical` check passes on route-14's rebuilt final database), and each bank's `A_CLK` on the leaf of its write-port registers (route-15, a clean run of that change alone: `clk_sample` 0.296 ns, but the same slew miss and one Metal2 spacing place at the sign-off DRC). The figures below stay route-12's, the last run whose two revisions passed the sign-off command.
+**The design is not signed off, and release 1.1 is not declared.** Route-16, one clean `make -k signoff` of commit c595c62 with both fixes that followed route-14 (`runs/route_16.rst`), passes the sign-off command on the base revision but for one place: no pin over a slew limit any more (route-14 and route-15 had two), `clk_sample` at 0.304 ns and `clk_core` at 0.195 ns with SRAM pins, setup +0.256 ns and hold +0.004 ns; but the sign-off DRC finds route-15's one Metal2 place again (M2.b at (988.32, 1,447.07) um), a 5 nm jog of one net off its track that forms a notch the router does not check, in a routed database that is route-15's byte for byte. Route-18 (commit 9abc585, with an antenna cell at each clock gate's enable) routed that net the same way. Commit f28c0ba routes the nets at such places again in the final stage (`flow/drc_places.tcl`); on a copy of route-16's database it removed the jog. Route-19, a clean `make -k signoff` of f28c0ba on 14 threads, is the run that can sign the release off (`runs/route_19.rst`). The figures below stay route-12's, the last run whose two revisions passed the sign-off command.
 
 The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause at that time: the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna` and `eco-strict-antenna` and from nothing else (it took 4 hours 37 minutes). The late change to 124.8 MHz, in the same make, gives SIGNOFF PASS with 66 cells added or moved (`runs/eco_route_12.rst`).
 
@@ -21,11 +21,11 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 |---|---|---|---|---|
 | Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks | PASS, 29 checks | `runs/route_12_signoff.txt` |
 | Routed setup and hold, every corner, both modes | no negative slack | met; setup +0.279 ns at 8.3333 ns (slow), hold +0.001 ns (fast) | +0.337 / +0.050 ns | sign-off |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over (route-14: **2 slew pins over, sign-off FAIL**) | 0 | sign-off, `runs/route_14_signoff.txt` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over (route-14: **2 slew pins over, sign-off FAIL**; route-16: 0) | 0 | sign-off, `runs/route_14_signoff.txt`, `runs/route_16_signoff.txt` |
 | Ports without a buffer | none | 0 | 0 | sign-off |
 | Clock pin slew, typical | at most 150 ps | 68.7 ps | 75.3 ps | sign-off |
 | Port-register skew | at most 0.5 ns (clk_reg 0.75 ns) | 0.168 ns | 0.200 ns | sign-off |
-| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.236 ns met / **0.525 ns missed** (route-14: 0.234 / **0.377 ns**) | 0.264 / 0.572 ns | clock report, `runs/route_12_clocks.txt`, `runs/route_14_clocks.txt` |
+| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.236 ns met / **0.525 ns missed** (route-14: 0.234 / **0.377 ns**; route-16: 0.195 / 0.304 ns) | 0.264 / 0.572 ns | clock report, `runs/route_12_clocks.txt`, `runs/route_14_clocks.txt`, `runs/route_16_clocks.txt` |
 | Insertion delay, clk_core, slow | about 2.5 ns or less | 2.447 to 2.683 ns, mean 2.535 ns | 2.547 to 2.811 ns, mean 2.650 ns | clock report |
 | Macro paths at 8.3333 ns | none under 0.35 ns | 0 of 1,130 under, worst 0.486 ns | 1 under, 0.337 ns | `runs/route_12_final_8.3333.txt` |
 | Bank read paths (256) at 8.3333 ns | at least 0.35 ns | 0.705 ns, wire behind `B_DOUT` at most 0.003 ns | 0.639 ns, wire up to 0.152 ns | same |
@@ -49,11 +49,11 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 
 ## Open items
 
-The items below stand in `signoff/pending` with their figures and causes.
+The items below stand in `signoff/pending` with their figures and causes, or are named here.
 
-- **Slew at sign-off**, route-14's base: 2 pins over the slew limit at the slow corner (2.649 ns against 2.507), an `sg13g2_a221oi_1` of the bank read multiplexer (inputs `u_read.select_hi[5]` and bank 1's read data) east of the bank block driving 0.118 pF of wire; route-15 has the same on the neighbouring gate (2.576 ns). Both routed repair passes' `repair_design` found such misses and left them, since after it buffers a net whose parasitics come from a SPEF the driver keeps the net's extracted load. The routed repair already gives a buffer beside the driver to each capacitance miss for that reason. Branch `release-1.1-slew` (commit 5d8091a) does the same for slew misses; route-14b ran that commit's routed passes on route-14's databases, and the sign-off command's `electrical` check then passed (19 of 19 items), with setup +0.256 ns and hold +0.003 ns from its `slack` check (`runs/route_14b.txt`); not yet in a clean run. Route-12 (commit b64f502) had no such pin.
-- **`clk_sample` skew**, 0.377 ns at the slow corner in route-14 against 0.35 ns (0.317 ns over registers). Attempts at the cause: route-12 tapped each channel at the mouth nearest the clock pin (0.525 ns, the spread in the spine, set by `u_capture.wr_en[5]` and `wr_en[7]` east of the bank block); route-14 joined those registers to the channel tap (spine 0.317 ns, `runs/route_14.rst`), and the skew is now set by `A_CLK` of banks 4 and 6, each behind a buffer of its own hung one level above the nearest leaf, 0.059 ns after the last register. The third, on branch `release-1.1-write-clocks` (commit 41204ab), joins each bank's `A_CLK` to the leaf of the registers that drive its write port, as `B_CLK` joins its capture registers' leaf: 0.293 ns on trial route-14a's routed database before repair, and route-15, a clean `make -k signoff` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; `runs/route_15_clocks.txt`), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns), and the sign-off DRC found one Metal2 spacing place (M2.b at (988.32, 1,447.07) um) that the router had not reported (`runs/route_15_signoff.txt`). Commit f9b24a3 on `main` merges both branches and has not run in full.
-- **Stricter antenna deck**, route-14: 1 place over 200 on the base GDS, at 201.2, on the `GATE` input of the clock gate `u_refine.u_gate_pass.u_cell`, a net that touches no SRAM; none over 220, so the check passes and the goal of none over 200 is missed by that one (`runs/route_14_strict_antenna.txt`). Route-12's seven places on tied BIST pins are gone: the tie cells, which legalization had left up to 300 um from their pins, move to the pins before global routing (273 in route-14), and a tied input whose tie cell is still far gets an antenna cell. Route-13 had tried an antenna cell on every far tied input instead (296) and stopped in global routing (GRT-0183, `runs/route_13.rst`). Route-15, with the same antenna cells and tie moves, has no place over 200 on its base GDS (`runs/route_15_strict_antenna.txt`); the row stays until a run that passes sign-off shows the same.
+- **Metal2 place at sign-off DRC**, route-15 and route-16: one M2.b place (0.21 um) at (988.32, 1,447.07) um in net `_032863_`, where the router reported no violation: its wire leaves a via stack 5 nm off the track, and the via pads and wire form a stair whose corners the deck reads 0.2099 um apart within the net. 1,065 nets of route-15 have such short pieces, so no search on the wiring can tell the one place; the final stage now routes the nets at the places that the sign-off DRC lists in `flow/drc_places.tcl` again, and stops if one comes back the same (commit f28c0ba, tried on a copy of route-16's database; the sign-off DRC has not yet run on its result). The slew and Metal2 rows left `signoff/pending` at commit 9abc585: route-16's sign-off passed the slew item and asked for that row to go.
+- **`clk_sample` skew**: met in route-15 (0.296 ns) and route-16 (0.304 ns, registers and SRAM pins, slow; `runs/route_16_clocks.txt`) by the third attempt at its cause, each bank's `A_CLK` on the leaf of the registers that drive its write port. Route-12 had 0.525 ns (channel taps at the mouth nearest the clock pin) and route-14 0.377 ns (registers beyond the far mouth on the channel tap; `A_CLK` of banks 4 and 6 then set the skew). The row stays in `signoff/pending` until a run that passes sign-off shows it.
+- **Stricter antenna deck**: route-14 had 1 place over 200 on the base GDS, at 201.2, on the `GATE` input of the clock gate `u_refine.u_gate_pass.u_cell`; route-15 had none over 200. Commit fbd0d7f puts an antenna cell beside each clock gate's enable input (144), the third attempt; no run with it has reached the deck yet. Route-12's seven places on tied BIST pins went with route-14's tie moves. The row stays until a run that passes sign-off shows no place over 200.
 
 ## Release 1.1 (not declared)
 
@@ -70,7 +70,7 @@ The RTL, outline, macro placement and supplies are those of release 1.0. What ch
 
 Route-14 (commit 3522596) added the second attempts: far tie cells of SRAM inputs moved to their pins before global routing, and `clk_sample` registers beyond the far mouth of the bank channels on the channel's tap.
 
-Release 1.1 is not declared. Route-14's base fails the sign-off command's slew item, the `clk_sample` skew and the stricter antenna deck miss their targets after two attempts at each cause, and the requirements let a release go on with a miss only after three. After 3522596, `main` merges the branches `release-1.1-slew` and `release-1.1-write-clocks` (commit f9b24a3, not run in full; `make` at it runs the tree stage and all after it again), commit c8c3d44 gathers two repeated pieces of those fixes into procedures of their own with no change in behaviour (the tree stage gave the same database bytes on route-12's placement), and the other later commits change records, documents and `signoff/pending`. Between b64f502 and 3522596, commit 3619216 changed only a comment of the antenna-cell procedure. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
+Release 1.1 is not declared. Route-16's base fails the sign-off DRC on one Metal2 place, and no run with the fix for it has finished; the stricter antenna deck's goal was missed by route-14 and met by route-15, and its third attempt (antenna cells at the clock gates' enables) has not reached the deck. After route-14's commit 3522596, `main` merged the branches `release-1.1-slew` and `release-1.1-write-clocks` (commit f9b24a3, run as route-16), commit c8c3d44 gathered two repeated pieces of those fixes into procedures of their own with no change in behaviour (the tree stage gave the same database bytes on route-12's placement), commit fbd0d7f added the antenna cells at the clock gates, commit 9abc585 took the slew and Metal2 rows out of `signoff/pending`, and commit f28c0ba added the final stage's routing of the DRC places; the other later commits change records and documents. Between b64f502 and 3522596, commit 3619216 changed only a comment of the antenna-cell procedure. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
 
 ## Release 1.0
 
