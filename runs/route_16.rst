@@ -35,7 +35,7 @@ Route-16's placement, tree and routed database before repair are route-15's, byt
 
 1,065 nets of route-15's final database carry a wire piece shorter than 50 nm, so such a jog is common and a pattern search on the wiring cannot tell the one place that breaks the rule; only the sign-off DRC does.
 
-The fix is a scripted change on the routed database, in the final stage (commit f28c0ba): ``flow/drc_places.tcl`` lists the places that the sign-off DRC found and the router does not check, and the final stage removes the wires of every net with a wire on that layer within 0.3 um of a place and routes them again, before the fill. It stops if a place has no such wire or a net comes back with the same wire, and the router must end with no violation. On a copy of route-16's second routed repair database (4 threads, 688 s) it found ``_032863_`` alone, and routed it again without the jog: the net now leaves the via stack on Metal3 and has no Metal2 piece off its track there. The router's incremental pass changed the wires of 129 nets in all, clock balance nets among them, as the routed repairs' passes also do. The sign-off DRC has not been run on that copy; the run below is the test.
+The fix is a scripted change on the routed database, in the final stage (commit f28c0ba): ``flow/drc_places.tcl`` lists the places that the sign-off DRC found and the router does not check, and the final stage removes the wires of every net with a wire on that layer within 0.3 um of a place and routes them again, before the fill. It stops if a place has no such wire or a net comes back with the same wire, and the router must end with no violation. On a copy of route-16's second routed repair database (4 threads, 688 s) it found ``_032863_`` alone, and routed it again without the jog: the net now leaves the via stack on Metal3 and has no Metal2 piece off its track there. The router's incremental pass changed the wires of 129 nets in all, clock balance nets among them, as the routed repairs' passes also do. The sign-off DRC has not been run on that copy; the run below is the test. Seen to fail: given a place at (5.0, 5.0) um on route-16's same database, where no wire runs, the procedure stopped with "no Metal2 wire within 0.3 um of (5.0, 5.0) um". Its other stop, a net that comes back with the same wire, has not been seen.
 
 Route-17
 --------
