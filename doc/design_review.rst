@@ -156,4 +156,4 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - Route-15's and route-16's base failed the sign-off DRC on one Metal2 place (M2.b, 0.21 um) at (988.32, 1,447.07) um, where the router reported none: net ``_032863_`` leaves a via stack 5 nm off its track, and the via pads and wire form a stair whose corners the deck reads 0.2099 um apart within the one net, a notch that the router does not check. Route-18 (more cells placed, new routes) gave the net the same wire.
      - high
      - The final stage routes again the nets with a wire within 0.3 um of each place listed in ``flow/drc_places.tcl`` (read from the sign-off command's DRC report), and stops if a place has no such wire or a net comes back with the same wire (commit f28c0ba).
-     - on a copy of route-16's second routed repair database the stage routed ``_032863_`` again without the jog, 0 routing violations (``runs/route_16.rst``). The sign-off DRC on a layout from it: route-19, not yet run. Open.
+     - on a copy of route-16's second routed repair database the stage routed ``_032863_`` again without the jog, 0 routing violations (``runs/route_16.rst``). Route-19, a clean ``make -k signoff`` of commit f28c0ba: the stage routed the same net again and the base's sign-off DRC passed (``runs/route_19_signoff.txt``). Closed on the base.

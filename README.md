@@ -6,7 +6,7 @@
 
 Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin, and local density held at every stage. Run route-12 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8 FLOW_CPUS=0-7` in a clean clone of commit b64f502, with an empty build folder and HOME (`runs/route_12.rst`).
 
-**The design is not signed off, and release 1.1 is not declared.** Route-16, one clean `make -k signoff` of commit c595c62 with both fixes that followed route-14 (`runs/route_16.rst`), passes the sign-off command on the base revision but for one place: no pin over a slew limit any more (route-14 and route-15 had two), `clk_sample` at 0.304 ns and `clk_core` at 0.195 ns with SRAM pins, setup +0.256 ns and hold +0.004 ns; but the sign-off DRC finds route-15's one Metal2 place again (M2.b at (988.32, 1,447.07) um), a 5 nm jog of one net off its track that forms a notch the router does not check, in a routed database that is route-15's byte for byte. Route-18 (commit 9abc585, with an antenna cell at each clock gate's enable) routed that net the same way. Commit f28c0ba routes the nets at such places again in the final stage (`flow/drc_places.tcl`); on a copy of route-16's database it removed the jog. Route-19, a clean `make -k signoff` of f28c0ba on 14 threads, is the run that can sign the release off (`runs/route_19.rst`). The figures below stay route-12's, the last run whose two revisions passed the sign-off command.
+**The design is not signed off, and release 1.1 is not declared.** Route-19, one clean `make -k signoff RECORD=--record NUM_CORES=14 FLOW_CPUS=0-14` of commit f28c0ba (`runs/route_19.rst`), gives SIGNOFF PASS for `signoff/sts.toml` on the base revision (29 checks; setup +0.299 ns, hold +0.002 ns), with `clk_core` at 0.207 ns and `clk_sample` at 0.267 ns with SRAM pins and no 50 um bin over 70%; its stricter antenna deck, its late change and the release sign-offs were still running when this was written, so the release is not declared. Route-16 (commit c595c62, `runs/route_16.rst`) had failed the sign-off DRC on one Metal2 place, a 5 nm jog of one net off its track that forms a notch the router does not check; commit f28c0ba routes the nets at such places again in the final stage (`flow/drc_places.tcl`), and route-19's DRC passed. The figures below stay route-12's, the last run whose two revisions passed the sign-off command.
 
 The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause at that time: the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna` and `eco-strict-antenna` and from nothing else (it took 4 hours 37 minutes). The late change to 124.8 MHz, in the same make, gives SIGNOFF PASS with 66 cells added or moved (`runs/eco_route_12.rst`).
 
@@ -51,7 +51,7 @@ Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision
 
 The items below stand in `signoff/pending` with their figures and causes, or are named here.
 
-- **Metal2 place at sign-off DRC**, route-15 and route-16: one M2.b place (0.21 um) at (988.32, 1,447.07) um in net `_032863_`, where the router reported no violation: its wire leaves a via stack 5 nm off the track, and the via pads and wire form a stair whose corners the deck reads 0.2099 um apart within the net. 1,065 nets of route-15 have such short pieces, so no search on the wiring can tell the one place; the final stage now routes the nets at the places that the sign-off DRC lists in `flow/drc_places.tcl` again, and stops if one comes back the same (commit f28c0ba, tried on a copy of route-16's database; the sign-off DRC has not yet run on its result). The slew and Metal2 rows left `signoff/pending` at commit 9abc585: route-16's sign-off passed the slew item and asked for that row to go.
+- **Metal2 place at sign-off DRC**, route-15 and route-16: one M2.b place (0.21 um) at (988.32, 1,447.07) um in net `_032863_`, where the router reported no violation: its wire leaves a via stack 5 nm off the track, and the via pads and wire form a stair whose corners the deck reads 0.2099 um apart within the net. 1,065 nets of route-15 have such short pieces, so no search on the wiring can tell the one place; the final stage now routes the nets at the places that the sign-off DRC lists in `flow/drc_places.tcl` again, and stops if one comes back the same (commit f28c0ba; route-19's base passes the sign-off DRC). The slew and Metal2 rows left `signoff/pending` at commit 9abc585: route-16's sign-off passed the slew item and asked for that row to go.
 - **`clk_sample` skew**: met in route-15 (0.296 ns) and route-16 (0.304 ns, registers and SRAM pins, slow; `runs/route_16_clocks.txt`) by the third attempt at its cause, each bank's `A_CLK` on the leaf of the registers that drive its write port. Route-12 had 0.525 ns (channel taps at the mouth nearest the clock pin) and route-14 0.377 ns (registers beyond the far mouth on the channel tap; `A_CLK` of banks 4 and 6 then set the skew). The row stays in `signoff/pending` until a run that passes sign-off shows it.
 - **Stricter antenna deck**: route-14 had 1 place over 200 on the base GDS, at 201.2, on the `GATE` input of the clock gate `u_refine.u_gate_pass.u_cell`; route-15 had none over 200. Commit fbd0d7f puts an antenna cell beside each clock gate's enable input (144), the third attempt; no run with it has reached the deck yet. Route-12's seven places on tied BIST pins went with route-14's tie moves. The row stays until a run that passes sign-off shows no place over 200.
 
