@@ -111,37 +111,37 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - The kit's stricter antenna deck found 6 places over a ratio of 200 inside SRAM layouts, 3 over 220 (worst 238.3), and was run only by hand on the base GDS.
      - high
      - An ``sg13g2_antennanp`` beside each SRAM signal input and each gate that an SRAM output drives, placed before global routing and joined to its pin's net again after every repair. The deck is a step of ``make signoff`` on the GDS of both revisions.
-     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Second attempt, route-14: tie cells that stand over 100 um from their SRAM pin move to it before global routing (273), and a tied input whose tie cell is still far gets an antenna cell; the seven places are gone, and one new place stands at 201.2 on the ``GATE`` input of the clock gate ``u_refine.u_gate_pass.u_cell``, a net that touches no SRAM (none over 220: the check passes). Route-13, which put an antenna cell on every far tied input instead, stopped in global routing. Route-15, with the same antenna flow, has no place over 200 on its base GDS. Third attempt, commit fbd0d7f: an antenna cell beside the enable input of each of the 144 clock gates, placed before global routing; no run with it has reached the deck yet (route-18 was stopped in its routed repair, route-19 runs it). Open (``signoff/pending``) until a run that passes sign-off shows no place over 200.
+     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Second attempt, route-14: tie cells that stand over 100 um from their SRAM pin move to it before global routing (273), and a tied input whose tie cell is still far gets an antenna cell; the seven places are gone, and one new place stands at 201.2 on the ``GATE`` input of the clock gate ``u_refine.u_gate_pass.u_cell``, a net that touches no SRAM (none over 220: the check passes). Route-13, which put an antenna cell on every far tied input instead, stopped in global routing. Route-15, with the same antenna flow, has no place over 200 on its base GDS. Third attempt, commit fbd0d7f: an antenna cell beside the enable input of each of the 144 clock gates, placed before global routing; route-19 (a clean ``make -k signoff`` of commit f28c0ba, whose base passes the sign-off command) has no place over 200 on its base GDS (``runs/route_19_strict_antenna.txt``). Met on the base.
    * - P2
      - ``clk_sample`` skew of 0.572 ns against 0.35 ns after 0.172 ns at the tree stage. Every channel tap stood at the channel's east mouth, 1.5 mm from the ``clk_sample`` pin on the west edge.
      - medium
      - Each clock is tapped at the channel mouth nearest its pin. The clock report gives arrivals by subtree and the earliest and latest pins. On route-11's routed database it shows the spread in the spine, not in the channels: from ``u_capture.seq_count`` at the west edge (2.466 ns) to ``u_capture.seg_words`` behind copies of the payload clock gate at (780, 1455) um (3.044 ns).
-     - clock report: route-12 gives 0.236 ns on ``clk_core`` and 0.525 ns on ``clk_sample``. The channels lie within 0.162 ns, and the spread is in the spine, set by two ``u_capture.wr_en`` registers east of the bank block behind a long-wire buffer. Second attempt, route-14: registers beyond the channels' far mouth join the channel's tap; the spine falls to 0.317 ns, and ``A_CLK`` of banks 4 and 6, each behind a buffer of its own, take the skew with SRAM pins to 0.377 ns. Third, on branch ``release-1.1-write-clocks``: each bank's ``A_CLK`` on the leaf of its write-port registers, 0.293 ns on trial route-14a before the routed repair, and route-15, a clean ``make -k signoff`` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; ``runs/route_15_clocks.txt``), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns). Route-16, a clean run of both fixes merged (commit c595c62), gives 0.304 ns on ``clk_sample`` and 0.195 ns on ``clk_core`` with SRAM pins (``runs/route_16_clocks.txt``), but its base fails the sign-off DRC on one place (P10). Met by the third attempt; open (``signoff/pending``) until a run that passes sign-off shows it.
+     - clock report: route-12 gives 0.236 ns on ``clk_core`` and 0.525 ns on ``clk_sample``. The channels lie within 0.162 ns, and the spread is in the spine, set by two ``u_capture.wr_en`` registers east of the bank block behind a long-wire buffer. Second attempt, route-14: registers beyond the channels' far mouth join the channel's tap; the spine falls to 0.317 ns, and ``A_CLK`` of banks 4 and 6, each behind a buffer of its own, take the skew with SRAM pins to 0.377 ns. Third, on branch ``release-1.1-write-clocks``: each bank's ``A_CLK`` on the leaf of its write-port registers, 0.293 ns on trial route-14a before the routed repair, and route-15, a clean ``make -k signoff`` of that commit on CPUs 8-14, gives 0.296 ns on its final database (clk_core 0.190 ns; ``runs/route_15_clocks.txt``), but its base fails the same slew item as route-14's, on the gate beside it (2.576 ns). Route-16, a clean run of both fixes merged (commit c595c62), gives 0.304 ns on ``clk_sample`` and 0.195 ns on ``clk_core`` with SRAM pins (``runs/route_16_clocks.txt``), but its base fails the sign-off DRC on one place (P10). Route-19, whose base passes the sign-off command: 0.267 ns on ``clk_sample`` and 0.207 ns on ``clk_core`` with SRAM pins (``runs/route_19_clocks.txt``). Closed by the third attempt.
    * - P3
      - 92 of 1,243 bins of 50 um over 70% density on the final database, worst 96.6% in the band of register-port flops at the north pins, which were packed at 3.84 um into 438 of the 737 um free.
      - medium
      - North pins spread over the whole free span (6.24 um pitch, same edge and order). Placement density 0.52, and bins over 64% spread by padded legalization after placement, in the tree stage, before the tree repair and before global routing. The floorplan check judges density at placement (in CI), after the tree and on the final database of both revisions.
-     - floorplan check: route-12 has no bin over 70% at placement (worst 63.7%), after the tree (64.0%) or at the end (65.3%). Closed.
+     - floorplan check: route-12 has no bin over 70% at placement (worst 63.7%), after the tree (64.0%) or at the end (65.3%). Closed. Route-19: none at placement (63.7%), after the tree (64.0%) or at the end (65.8%).
    * - P4
      - Bank reads had 0.14 ns of wire and buffer behind ``B_DOUT`` in six banks, and the set of slow banks changed between runs. The pending row held them to 0.35 ns at 8.0128 ns, which is not the specification's bar (0.35 ns at 120 MHz, where they kept 0.639 ns).
      - low
      - The 32 capture registers of each bank are fixed under their pins in the two fence rows next to the bank through placement. The placement report gives the pin-to-register length of every bank. The pending row is removed.
-     - placement report and routed report: in route-12 the capture registers lie at most 61.5 um from their pins at placement, no bank has more than 0.003 ns behind ``B_DOUT``, and the reads keep 0.705 ns at 8.3333 ns.. Route-14: banks 0 and 2 have 0.149 and 0.159 ns behind ``B_DOUT``, after the routed repair buffered drivers over 80% of their capacitance limit, ``B_DOUT`` pins among them; the reads keep 0.555 ns at 8.3333 ns. Closed against the specification's bar; the wire is a weakness.
+     - placement report and routed report: in route-12 the capture registers lie at most 61.5 um from their pins at placement, no bank has more than 0.003 ns behind ``B_DOUT``, and the reads keep 0.705 ns at 8.3333 ns.. Route-14: banks 0 and 2 have 0.149 and 0.159 ns behind ``B_DOUT``, after the routed repair buffered drivers over 80% of their capacitance limit, ``B_DOUT`` pins among them; the reads keep 0.555 ns at 8.3333 ns. Route-15, route-16 and route-19 have at most 0.003 to 0.004 ns behind ``B_DOUT`` in every bank, and route-19's reads keep 0.664 ns at 8.3333 ns; why the write-port clock change took the ``B_DOUT`` drivers off the routed repair's buffering was not examined. Closed.
    * - P5
      - One macro path kept 0.337 ns at 8.3333 ns against 0.35 ns (refine SRAM ``A_DOUT[30]`` to ``u_refine.next_word[30]``).
      - medium
      - The repair stages time every path to or from an SRAM with 0.1 ns more setup uncertainty, at the registers that capture an SRAM output and at the SRAM clock pins.
-     - routed report at 8.3333 ns: route-12 has none under 0.35 ns, worst 0.486 ns. Closed.
+     - routed report at 8.3333 ns: route-12 has none under 0.35 ns, worst 0.486 ns. Closed. Route-19: none under 0.35 ns, worst 0.425 ns (``runs/route_19_final_8.3333.txt``).
    * - P6
      - A dense band of long horizontal wires across the north half of every layout picture from route-4 to route-11 was not named.
      - low
      - ``flow/scripts/report_long_nets.py`` lists the nets in the north half with more than 500 um of horizontal wire, with driver, loads, length by layer and the logic at both ends. On route-11's routed database the band is 353 such nets, most of them row 1's datapath, refine to its result stream, and the bank reads to ``u_read``, on Metal5.
-     - ``runs/route_11_long_nets.txt``, and each run's ``long_nets`` report: route-12 has 464 such nets, none on a failing item, and none was shortened. Named.
+     - ``runs/route_11_long_nets.txt``, and each run's ``long_nets`` report: route-12 has 464 such nets, none on a failing item, and none was shortened. Named. Route-19 has 457 (``runs/route_19_long_nets.txt``).
    * - P7
      - The base held no spare cells for the metal-only change that is the next job on this block.
      - medium
      - Spare modules of two reset flip-flops and twelve gates on a grid of at most 260 um, inputs tied, outputs open, dont_touch, out of the chains, held by the routed repair and the late change's rounds.
-     - spare placement report, floorplan check (chains), scan shift: route-12 has 52 modules at 259.5 x 241.9 um, 13,398 um2 (1.31% of the placed cells), the farthest register 197.6 um from a module; the chains, the scan shift and the routed repair's guard pass. Closed on the base.
+     - spare placement report, floorplan check (chains), scan shift: route-12 has 52 modules at 259.5 x 241.9 um, 13,398 um2 (1.31% of the placed cells), the farthest register 197.6 um from a module; the chains, the scan shift and the routed repair's guard pass. Closed on the base. Route-19: the same 52 modules, farthest register 197.6 um; chains, scan shift and the routed repair's guard pass.
    * - P8
      - The ``eco-views`` sub-make did not inherit ``make -o``, and the late change's round status counted 0 nets rerouted after resizing 3 cells.
      - low

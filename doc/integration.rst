@@ -3,7 +3,7 @@ STS estimator integration
 
 The STS estimator (``sts``) is delivered to the chip as a hard block on IHP SG13G2. It is a flat layout of standard cells and twelve SRAMs in a rectangular die of 2,370 x 1,975 um, with its pins on the north, west and east edges and its supply pins on TopMetal1. Its function, ports and registers are given in the STS estimator specification and the STS estimator interface. Two revisions are delivered with the same outline, pins, macro placement and clock tree: the base revision with ``clk_core`` at 120 MHz, and the late-change revision at 124.8 MHz (partition hand-off sheet, Late change).
 
-Figures taken from a layout name their run. Run route-12 is ``make -k signoff`` in a clean clone of commit b64f502 (release 1.1's flow), on the RTL of commit 7e14dd9 (run record route-12). The sign-off command gave its base revision SIGNOFF PASS with 29 checks. Its late-change revision, from the same make, gave SIGNOFF PASS with 30 checks at 8.0128 ns, with 66 cells added or moved (run record late change on route-12). The design is not signed off, because the ``clk_sample`` skew misses the project's own target (section Open items), and release 1.1 is not declared. Release 1.0 was route-11, ``make -k signoff`` in a clean clone of commit 6c8cdd5, which gave SIGNOFF PASS on both revisions. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220).
+Figures taken from a layout name their run. Run route-19 is ``make -k signoff`` in a clean clone of commit f28c0ba (release 1.1's flow), on the RTL of commit 7e14dd9 (run record route-19). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and with 30 checks in release mode. Run route-12 is ``make -k signoff`` in a clean clone of commit b64f502, an earlier flow of release 1.1 (run record route-12); its late-change revision gave SIGNOFF PASS with 30 checks at 8.0128 ns, with 66 cells added or moved (run record late change on route-12). Release 1.1 is not declared while route-19's late change and its release sign-off are not in. Release 1.0 was route-11, ``make -k signoff`` in a clean clone of commit 6c8cdd5, which gave SIGNOFF PASS on both revisions. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220).
 
 Outline
 -------
@@ -20,7 +20,7 @@ Outline
    * - Macros
      - 12 SRAMs, 1.383 mm2
    * - Standard-cell utilization
-     - 56.0% of the core, macros counted (route-12)
+     - 56.0% of the core, macros counted (route-19)
 
 The outline was fixed at RTL freeze and is held by the locked limits (die area and aspect ratio). It does not change in the late-change revision.
 
@@ -116,47 +116,47 @@ The clock tree was built once, at the late change's period, and is frozen in the
    * - ``clk_core``
      - slow
      - 5,952
-     - 2.447
-     - 2.683
-     - 2.535
-     - 0.236
+     - 2.446
+     - 2.653
+     - 2.533
+     - 0.207
    * - ``clk_core``
      - fast
      - 5,952
-     - 1.067
-     - 1.189
-     - 1.112
+     - 1.064
+     - 1.175
+     - 1.110
+     - 0.111
+   * - ``clk_sample``
+     - slow
+     - 490
+     - 2.014
+     - 2.282
+     - 2.167
+     - 0.267
+   * - ``clk_sample``
+     - fast
+     - 490
+     - 0.895
+     - 1.017
+     - 0.953
      - 0.122
-   * - ``clk_sample``
-     - slow
-     - 490
-     - 2.632
-     - 3.157
-     - 2.847
-     - 0.525
-   * - ``clk_sample``
-     - fast
-     - 490
-     - 1.141
-     - 1.453
-     - 1.227
-     - 0.312
    * - ``clk_reg``
      - slow
      - 80
-     - 0.904
-     - 0.982
-     - 0.965
-     - 0.078
+     - 0.894
+     - 0.983
+     - 0.966
+     - 0.089
    * - ``clk_reg``
      - fast
      - 80
-     - 0.392
-     - 0.420
-     - 0.413
-     - 0.028
+     - 0.386
+     - 0.424
+     - 0.415
+     - 0.038
 
-These figures are from the project's clock report of route-12 on its final database. Its parasitics are extracted as the sign-off command extracts them, with the kit's cut resistances and the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. With the SRAM clock pins counted, the skews are unchanged (0.236 ns for ``clk_core`` and 0.525 ns for ``clk_sample`` at the slow corner). The sign-off command's clock check passes, with a clock-pin slew of 68.7 ps at the typical corner. The sinks of each bank channel hang from a buffer at the channel's mouth nearest the clock pin: the east mouth for ``clk_core`` and the west mouth for ``clk_sample``. The ``clk_sample`` skew is over the project's own target of 0.35 ns and is listed under Open items. The ``clk_core`` skew meets it.
+These figures are from the project's clock report of route-19 on its final database. Its parasitics are extracted as the sign-off command extracts them, with the kit's cut resistances and the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. With the SRAM clock pins counted, the skews are unchanged (0.207 ns for ``clk_core`` and 0.267 ns for ``clk_sample`` at the slow corner), within the project's own target of 0.35 ns. The sign-off command's clock check passes, with a clock-pin slew of 62.8 ps at the typical corner. The sinks of each bank channel hang from a buffer at the channel's mouth nearest the clock pin: the east mouth for ``clk_core`` and the west mouth for ``clk_sample``. Each bank's ``B_CLK`` hangs on the leaf of its capture registers and its ``A_CLK`` on the leaf of the registers that drive its write port.
 
 Crossings
 ---------
@@ -278,7 +278,7 @@ A budget is the delay outside the block, counted from the mean clock arrival at 
 
 The budgets of the four interfaces are those of the partition hand-off sheet, section Targets, and do not change with the late change. The scan budgets of the functional mode are the block's own, because the chains are idle in that mode and ``scan_en`` and ``scan_mode`` are held at 0. In the shift mode each port has 10 ns on input and output against the clock of its domain, and ``scan_en`` and ``scan_mode`` have 10 ns against all three clocks.
 
-The chip times its side of each port path against the block's mean register arrival. The figures that the sign-off command used for route-12, as its port-skew items of the functional mode give them, are (route-11 in parentheses):
+The chip times its side of each port path against the block's mean register arrival. The figures that the sign-off command used for route-19, as its port-skew items of the functional mode give them, are (route-12 in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -288,24 +288,24 @@ The chip times its side of each port path against the block's mean register arri
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.414 (2.524)
-     - 1.543 (1.605)
-     - 1.059 (1.099)
+     - 2.412 (2.414)
+     - 1.541 (1.543)
+     - 1.057 (1.059)
    * - ``clk_sample``
-     - 2.711 (2.605)
-     - 1.715 (1.647)
-     - 1.169 (1.132)
+     - 2.064 (2.711)
+     - 1.319 (1.715)
+     - 0.908 (1.169)
    * - ``clk_reg``
-     - 0.919 (0.851)
-     - 0.588 (0.546)
-     - 0.393 (0.369)
+     - 0.920 (0.919)
+     - 0.589 (0.588)
+     - 0.395 (0.393)
 
-In the functional mode the sign-off command holds the registers on port paths to within 0.5 ns of this mean (0.75 ns on ``clk_reg``), and in the shift mode to within 1.2 ns. In route-11 they lay within 0.200 ns of it in every mode and corner, and in route-12 within 0.168 ns. At the slow corner of the functional mode of route-12 the farthest register is 0.168 ns from the mean on ``clk_sample`` and 0.082 ns on ``clk_core``.
+In the functional mode the sign-off command holds the registers on port paths to within 0.5 ns of this mean (0.75 ns on ``clk_reg``), and in the shift mode to within 1.2 ns. In route-12 they lay within 0.168 ns of it in every mode and corner, and in route-19 within 0.146 ns. At the slow corner of the functional mode of route-19 the farthest register is 0.146 ns from the mean on ``clk_sample`` (``u_capture.in_first``, early) and 0.087 ns on ``clk_core``. The ``clk_sample`` mean moved 0.65 ns earlier than route-12's at the slow corner, since the registers beyond the bank channels' far mouth now hang on a channel tap.
 
 Power
 -----
 
-The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block. The supply pins are the TopMetal1 straps, which run the full height of the die. The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4. The script's output for route-11's and route-12's final databases has the same rows, compared line by line.
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside the block. The supply pins are the TopMetal1 straps, which run the full height of the die. The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-4. The script's output for route-11's, route-12's and route-19's final databases has the same rows, compared line by line.
 
 ===  ======  =========  ======  ==========  ==========  ============  ===========  ===============
 Net  Use     Layer      Straps  Width (um)  Pitch (um)  First x (um)  Last x (um)  y (um)
@@ -473,7 +473,7 @@ The late-change revision of route-12 also passes every check of the sign-off com
 Pin positions
 -------------
 
-The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-12. The north pins moved in release 1.1, to a pitch of 6.24 um over the whole free span between the result SRAM's and the code SRAM's halos, in the same order on the same edge. The west and east rows equal those of route-4 and route-11, compared line by line. The table lists the pins of each edge in order of position, north from west to east, west and east from south to north. The script reads the database named by ``ODB`` (default ``$FLOW_DIR/6_final.odb``) and writes the table to ``$FLOW_DIR/reports/pins.rst``.
+The table below was generated by ``flow/scripts/report_pins.tcl`` from the final database of route-12; the script's output for route-19's final database has the same rows, compared line by line. The north pins moved in release 1.1, to a pitch of 6.24 um over the whole free span between the result SRAM's and the code SRAM's halos, in the same order on the same edge. The west and east rows equal those of route-4 and route-11, compared line by line. The table lists the pins of each edge in order of position, north from west to east, west and east from south to north. The script reads the database named by ``ODB`` (default ``$FLOW_DIR/6_final.odb``) and writes the table to ``$FLOW_DIR/reports/pins.rst``.
 
 =============  =========  =====  ======  =======  =======
 Pin            Direction  Edge   Layer   x (um)   y (um)

@@ -15,37 +15,37 @@ The base revision of route-12 gives SIGNOFF PASS and passes every own check but 
 
 ## Targets and results
 
-Figures are from route-12 (commit b64f502, RTL of commit 7e14dd9), base revision unless the row says otherwise, with route-11 (release 1.0) beside them. `runs/runs.rst` lists every run with its commit.
+Figures are from route-19 (commit f28c0ba, RTL of commit 7e14dd9) and route-12 (commit b64f502), base revision unless the row says otherwise, with route-11 (release 1.0) beside them. Route-19's late change was running when its column was written; its rows say so. `runs/runs.rst` lists every run with its commit.
 
-| Target | Specification | Route-12 | Route-11 | Source |
-|---|---|---|---|---|
-| Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks | PASS, 29 checks | `runs/route_12_signoff.txt` |
-| Routed setup and hold, every corner, both modes | no negative slack | met; setup +0.279 ns at 8.3333 ns (slow), hold +0.001 ns (fast) | +0.337 / +0.050 ns | sign-off |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over (route-14: **2 slew pins over, sign-off FAIL**; route-16: 0) | 0 | sign-off, `runs/route_14_signoff.txt`, `runs/route_16_signoff.txt` |
-| Ports without a buffer | none | 0 | 0 | sign-off |
-| Clock pin slew, typical | at most 150 ps | 68.7 ps | 75.3 ps | sign-off |
-| Port-register skew | at most 0.5 ns (clk_reg 0.75 ns) | 0.168 ns | 0.200 ns | sign-off |
-| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.236 ns met / **0.525 ns missed** (route-14: 0.234 / **0.377 ns**; route-16: 0.195 / 0.304 ns) | 0.264 / 0.572 ns | clock report, `runs/route_12_clocks.txt`, `runs/route_14_clocks.txt`, `runs/route_16_clocks.txt` |
-| Insertion delay, clk_core, slow | about 2.5 ns or less | 2.447 to 2.683 ns, mean 2.535 ns | 2.547 to 2.811 ns, mean 2.650 ns | clock report |
-| Macro paths at 8.3333 ns | none under 0.35 ns | 0 of 1,130 under, worst 0.486 ns | 1 under, 0.337 ns | `runs/route_12_final_8.3333.txt` |
-| Bank read paths (256) at 8.3333 ns | at least 0.35 ns | 0.705 ns, wire behind `B_DOUT` at most 0.003 ns | 0.639 ns, wire up to 0.152 ns | same |
-| SRAM input hold, slow / fast | no negative slack | +0.064 / +0.001 ns with 724 delay cells | +0.154 / +0.050 ns, 950 | routed report |
-| Local placement density, 50 um bins | at most 70% at placement, after the tree and at the end | 0 bins over at each; worst 63.7%, 64.0% and 65.3% | 92 bins over at the end, worst 96.6% | floorplan check |
-| Stricter antenna deck, base GDS | no place over 200, none over 220 | **7 over 200, 2 over 220, worst 230.8, all on tied BIST address pins; missed** (route-14: **1 over 200, at 201.2**, none over 220) | 6 over 200, 3 over 220 | `runs/route_12_strict_antenna.txt`, `runs/route_14_strict_antenna.txt` |
-| Spare cells | every register within about 200 um of a module, about 1.5% of the cell area | 52 modules, pitch 259.5 x 241.9 um, 13,398 um2 (1.31%), farthest register 197.6 um | none | `runs/route_12_spares.txt` |
-| Throughput, last sample to accepted `res_last` | at most 33,000 core cycles | 31,614 | 31,614 | bench `test=workload` |
-| Refine turnaround | at most 100 cycles | 50 | 50 | bench `test=workload` |
-| Standard cells | about 31,000 (estimate), ceiling 62,000 | 58,466 after synthesis, buffers and ties aside | the same | synthesis |
-| Utilization | 56% | 56.0% (cells 1.148 mm2, macros 1.383 mm2, core 4.519 mm2) | 55.5% | sign-off, floorplan check |
-| Outline | 2,370 x 1,975 um (locked goal) | 2,370 x 1,975 um | the same | sign-off goals |
-| Power, workload at 120 MHz | reported | 82.6 mW | 79.5 mW | sign-off |
-| Static IR drop | at most 3% | 0.134% (VDD), 0.135% (VSS) | 0.195% / 0.163% | sign-off |
-| **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks | PASS, 30 checks | `runs/eco_route_12_signoff.txt` |
-| Late change: setup and hold at 8.0128 ns | no negative slack | met; setup +0.075 ns (slow), hold +0.031 ns (fast) | +0.054 / +0.050 ns | sign-off |
-| Late change: disturbance | at most 1,500 cells added or moved | 66 by the project's count (62 added, 4 moved), 63 by the sign-off command, which leaves out 3 diodes of the router's antenna repair | 13 | `runs/eco_route_12_count.txt` |
-| Late change: frozen netlist, tree, pins, outline, spares | unchanged | frozen and equiv pass; flops, macros, pins, 2,655 tree cells and 936 spare cells unchanged | passed, 2,392 tree cells, no spares | sign-off, count |
-| Late change: density, stricter antenna deck | at most 70%; no place over 200 | 0 bins over 70% (worst 65.7%); deck the base's 7 places over 200, 2 over 220 | density failed, deck not run | floorplan check, `runs/eco_route_12_strict_antenna.txt` |
-| Late change: power, workload at 124.8 MHz | reported | 85.2 mW | 82.0 mW | sign-off |
+| Target | Specification | Route-19 | Route-12 | Route-11 | Source |
+|---|---|---|---|---|---|
+| Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks; release mode PASS, 30 | PASS, 29 checks | PASS, 29 checks | `runs/route_12_signoff.txt` |
+| Routed setup and hold, every corner, both modes | no negative slack | met; setup +0.299 ns (slow), hold +0.002 ns (fast) | met; setup +0.279 ns at 8.3333 ns (slow), hold +0.001 ns (fast) | +0.337 / +0.050 ns | sign-off |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over | 0 pins over (route-14: **2 slew pins over, sign-off FAIL**; route-16: 0) | 0 | sign-off, `runs/route_14_signoff.txt`, `runs/route_16_signoff.txt` |
+| Ports without a buffer | none | 0 | 0 | 0 | sign-off |
+| Clock pin slew, typical | at most 150 ps | 62.8 ps | 68.7 ps | 75.3 ps | sign-off |
+| Port-register skew | at most 0.5 ns (clk_reg 0.75 ns) | 0.146 ns | 0.168 ns | 0.200 ns | sign-off |
+| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.207 / 0.267 ns, met | 0.236 ns met / **0.525 ns missed** (route-14: 0.234 / **0.377 ns**; route-16: 0.195 / 0.304 ns) | 0.264 / 0.572 ns | clock report, `runs/route_12_clocks.txt`, `runs/route_14_clocks.txt`, `runs/route_16_clocks.txt` |
+| Insertion delay, clk_core, slow | about 2.5 ns or less | 2.446 to 2.653 ns, mean 2.533 ns | 2.447 to 2.683 ns, mean 2.535 ns | 2.547 to 2.811 ns, mean 2.650 ns | clock report |
+| Macro paths at 8.3333 ns | none under 0.35 ns | 0 of 1,130 under, worst 0.425 ns | 0 of 1,130 under, worst 0.486 ns | 1 under, 0.337 ns | `runs/route_12_final_8.3333.txt` |
+| Bank read paths (256) at 8.3333 ns | at least 0.35 ns | 0.664 ns, wire behind `B_DOUT` at most 0.004 ns | 0.705 ns, wire behind `B_DOUT` at most 0.003 ns | 0.639 ns, wire up to 0.152 ns | same |
+| SRAM input hold, slow / fast | no negative slack | +0.057 / +0.002 ns with 695 delay cells | +0.064 / +0.001 ns with 724 delay cells | +0.154 / +0.050 ns, 950 | routed report |
+| Local placement density, 50 um bins | at most 70% at placement, after the tree and at the end | 0 bins over at each; worst 63.7%, 64.0% and 65.8% | 0 bins over at each; worst 63.7%, 64.0% and 65.3% | 92 bins over at the end, worst 96.6% | floorplan check |
+| Stricter antenna deck, base GDS | no place over 200, none over 220 | 0 over 200, met | **7 over 200, 2 over 220, worst 230.8, all on tied BIST address pins; missed** (route-14: **1 over 200, at 201.2**, none over 220) | 6 over 200, 3 over 220 | `runs/route_12_strict_antenna.txt`, `runs/route_14_strict_antenna.txt` |
+| Spare cells | every register within about 200 um of a module, about 1.5% of the cell area | 52 modules, pitch 259.5 x 241.9 um, 13,398 um2 (1.31%), farthest register 197.6 um | 52 modules, pitch 259.5 x 241.9 um, 13,398 um2 (1.31%), farthest register 197.6 um | none | `runs/route_12_spares.txt` |
+| Throughput, last sample to accepted `res_last` | at most 33,000 core cycles | 31,614 | 31,614 | 31,614 | bench `test=workload` |
+| Refine turnaround | at most 100 cycles | 50 | 50 | 50 | bench `test=workload` |
+| Standard cells | about 31,000 (estimate), ceiling 62,000 | 58,466 after synthesis (the same RTL) | 58,466 after synthesis, buffers and ties aside | the same | synthesis |
+| Utilization | 56% | 56.0% (cells 1.148 mm2) | 56.0% (cells 1.148 mm2, macros 1.383 mm2, core 4.519 mm2) | 55.5% | sign-off, floorplan check |
+| Outline | 2,370 x 1,975 um (locked goal) | 2,370 x 1,975 um | 2,370 x 1,975 um | the same | sign-off goals |
+| Power, workload at 120 MHz | reported | 81.7 mW | 82.6 mW | 79.5 mW | sign-off |
+| Static IR drop | at most 3% | 0.222% (VDD), 0.157% (VSS) | 0.134% (VDD), 0.135% (VSS) | 0.195% / 0.163% | sign-off |
+| **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | running | PASS, 30 checks | PASS, 30 checks | `runs/eco_route_12_signoff.txt` |
+| Late change: setup and hold at 8.0128 ns | no negative slack | running | met; setup +0.075 ns (slow), hold +0.031 ns (fast) | +0.054 / +0.050 ns | sign-off |
+| Late change: disturbance | at most 1,500 cells added or moved | running | 66 by the project's count (62 added, 4 moved), 63 by the sign-off command, which leaves out 3 diodes of the router's antenna repair | 13 | `runs/eco_route_12_count.txt` |
+| Late change: frozen netlist, tree, pins, outline, spares | unchanged | running | frozen and equiv pass; flops, macros, pins, 2,655 tree cells and 936 spare cells unchanged | passed, 2,392 tree cells, no spares | sign-off, count |
+| Late change: density, stricter antenna deck | at most 70%; no place over 200 | running | 0 bins over 70% (worst 65.7%); deck the base's 7 places over 200, 2 over 220 | density failed, deck not run | floorplan check, `runs/eco_route_12_strict_antenna.txt` |
+| Late change: power, workload at 124.8 MHz | reported | running | 85.2 mW | 82.0 mW | sign-off |
 
 ## Open items
 
