@@ -392,6 +392,18 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 0 router markers
      - not read
      - not read
+   * - route-19
+     - f28c0ba (clean clone, make -k signoff on CPUs 0-14, 14 threads)
+     - both revisions to GDS; SIGNOFF PASS for the base (29 checks) and the late change (30 checks); release mode PASS on the base (30 checks)
+     - 2370 x 1975
+     - +0.299 ns (sign-off, extracted)
+     - 0
+     - +0.052 ns (late change, sign-off)
+     - +0.002 ns (sign-off, fast)
+     - 0
+     - 0 router markers; KLayout clean (drc PASS)
+     - 1.148 mm2
+     - 56.0%
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
