@@ -394,7 +394,7 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - not read
    * - route-19
      - f28c0ba (clean clone, make -k signoff on CPUs 0-14, 14 threads)
-     - both revisions to GDS; SIGNOFF PASS for the base (29 checks) and the late change (30 checks); release mode PASS on the base (30 checks)
+     - both revisions to GDS; SIGNOFF PASS for the base (29 checks) and the late change (30 checks); release mode PASS on the base (30 checks) and the late change (31 checks); release 1.1
      - 2370 x 1975
      - +0.299 ns (sign-off, extracted)
      - 0
