@@ -111,7 +111,7 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - The kit's stricter antenna deck found 6 places over a ratio of 200 inside SRAM layouts, 3 over 220 (worst 238.3), and was run only by hand on the base GDS.
      - high
      - An ``sg13g2_antennanp`` beside each SRAM signal input and each gate that an SRAM output drives, placed before global routing and joined to its pin's net again after every repair. The deck is a step of ``make signoff`` on the GDS of both revisions.
-     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Second attempt, route-14: tie cells that stand over 100 um from their SRAM pin move to it before global routing (273), and a tied input whose tie cell is still far gets an antenna cell; the seven places are gone, and one new place stands at 201.2 on the ``GATE`` input of the clock gate ``u_refine.u_gate_pass.u_cell``, a net that touches no SRAM (none over 220: the check passes). Route-13, which put an antenna cell on every far tied input instead, stopped in global routing. Route-15, with the same antenna flow, has no place over 200 on its base GDS. Third attempt, commit fbd0d7f: an antenna cell beside the enable input of each of the 144 clock gates, placed before global routing; route-19 (a clean ``make -k signoff`` of commit f28c0ba, whose base passes the sign-off command) has no place over 200 on its base GDS (``runs/route_19_strict_antenna.txt``). Met on the base.
+     - ``make strict-antenna`` and ``make eco-strict-antenna``: route-12 has none of route-11's six places, but 7 new places over 200, 2 over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, which got no antenna cell. Second attempt, route-14: tie cells that stand over 100 um from their SRAM pin move to it before global routing (273), and a tied input whose tie cell is still far gets an antenna cell; the seven places are gone, and one new place stands at 201.2 on the ``GATE`` input of the clock gate ``u_refine.u_gate_pass.u_cell``, a net that touches no SRAM (none over 220: the check passes). Route-13, which put an antenna cell on every far tied input instead, stopped in global routing. Route-15, with the same antenna flow, has no place over 200 on its base GDS. Third attempt, commit fbd0d7f: an antenna cell beside the enable input of each of the 144 clock gates, placed before global routing; route-19 (a clean ``make -k signoff`` of commit f28c0ba, whose base passes the sign-off command) has no place over 200 on its base GDS (``runs/route_19_strict_antenna.txt``) and none on the late change's GDS (``runs/eco_route_19_strict_antenna.txt``). Closed by the third attempt.
    * - P2
      - ``clk_sample`` skew of 0.572 ns against 0.35 ns after 0.172 ns at the tree stage. Every channel tap stood at the channel's east mouth, 1.5 mm from the ``clk_sample`` pin on the west edge.
      - medium
@@ -146,7 +146,7 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - The ``eco-views`` sub-make did not inherit ``make -o``, and the late change's round status counted 0 nets rerouted after resizing 3 cells.
      - low
      - The sub-make is told that the revision's database and GDS are old. The count includes nets whose wires the repair had already removed.
-     - the round status lines of route-12's late change (run record late change on route-12). The sub-make's ``-o`` was not tried with an out-of-date base; in route-12 it rebuilt nothing
+     - the round status lines of route-12's late change (run record late change on route-12). The sub-make's ``-o`` was not tried with an out-of-date base; in route-12 it rebuilt nothing. Route-19's rounds count 121 and 57 nets rerouted after adding 58 and 19 cells (run record late change on route-19). Mended; the ``-o`` case stays untried
    * - P9
      - Route-14's base failed the sign-off command's slew item: 2 pins at 2.649 ns against 2.507 at the slow corner, an ``sg13g2_a221oi_1`` of the bank read multiplexer (inputs ``u_read.select_hi[5]`` and bank 1's read data) east of the bank block driving 0.118 pF of extracted wire. Both routed repair passes had found it and left it. Route-15 shows the same on the gate beside it (2.576 ns).
      - high
@@ -156,4 +156,4 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
      - Route-15's and route-16's base failed the sign-off DRC on one Metal2 place (M2.b, 0.21 um) at (988.32, 1,447.07) um, where the router reported none: net ``_032863_`` leaves a via stack 5 nm off its track, and the via pads and wire form a stair whose corners the deck reads 0.2099 um apart within the one net, a notch that the router does not check. Route-18 (more cells placed, new routes) gave the net the same wire.
      - high
      - The final stage routes again the nets with a wire within 0.3 um of each place listed in ``flow/drc_places.tcl`` (read from the sign-off command's DRC report), and stops if a place has no such wire or a net comes back with the same wire (commit f28c0ba).
-     - on a copy of route-16's second routed repair database the stage routed ``_032863_`` again without the jog, 0 routing violations (``runs/route_16.rst``). Route-19, a clean ``make -k signoff`` of commit f28c0ba: the stage routed the same net again and the base's sign-off DRC passed (``runs/route_19_signoff.txt``). Closed on the base.
+     - on a copy of route-16's second routed repair database the stage routed ``_032863_`` again without the jog, 0 routing violations (``runs/route_16.rst``). Route-19, a clean ``make -k signoff`` of commit f28c0ba: the stage routed the same net again and the sign-off DRC passed on both revisions (``runs/route_19_signoff.txt``, ``runs/eco_route_19_signoff.txt``). Closed.

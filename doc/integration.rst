@@ -3,7 +3,7 @@ STS estimator integration
 
 The STS estimator (``sts``) is delivered to the chip as a hard block on IHP SG13G2. It is a flat layout of standard cells and twelve SRAMs in a rectangular die of 2,370 x 1,975 um, with its pins on the north, west and east edges and its supply pins on TopMetal1. Its function, ports and registers are given in the STS estimator specification and the STS estimator interface. Two revisions are delivered with the same outline, pins, macro placement and clock tree: the base revision with ``clk_core`` at 120 MHz, and the late-change revision at 124.8 MHz (partition hand-off sheet, Late change).
 
-Figures taken from a layout name their run. Run route-19 is ``make -k signoff`` in a clean clone of commit f28c0ba (release 1.1's flow), on the RTL of commit 7e14dd9 (run record route-19). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and with 30 checks in release mode. Run route-12 is ``make -k signoff`` in a clean clone of commit b64f502, an earlier flow of release 1.1 (run record route-12); its late-change revision gave SIGNOFF PASS with 30 checks at 8.0128 ns, with 66 cells added or moved (run record late change on route-12). Release 1.1 is not declared while route-19's late change and its release sign-off are not in. Release 1.0 was route-11, ``make -k signoff`` in a clean clone of commit 6c8cdd5, which gave SIGNOFF PASS on both revisions. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220).
+Figures taken from a layout name their run. Release 1.1 is run route-19, ``make -k signoff`` in a clean clone of commit f28c0ba, on the RTL of commit 7e14dd9 (run records route-19 and late change on route-19). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and its late-change revision, from the same make, SIGNOFF PASS with 30 checks at 8.0128 ns, with 82 cells added or moved; both passed again in release mode, and every own check of the project passed. Release 1.0 was route-11, ``make -k signoff`` in a clean clone of commit 6c8cdd5, which gave SIGNOFF PASS on both revisions. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220).
 
 Outline
 -------
@@ -344,7 +344,7 @@ VSS  ground  TopMetal1  31      2.20        75.60       31.36         2299.36   
 
 Signals are routed on Metal2 to Metal5 and clock nets on Metal4 and Metal5. Metal1 carries only the rails and cell pins, and TopMetal1 only the supply straps.
 
-The locked limit on static IR drop is 3% on each rail, with the block fed at its TopMetal1 pins. Because the drops of the chip's grid and the block's grid add, the chip's drop down to these pins comes on top of the block's. The partition hand-off sheet gives the block the whole 3% and names no chip-wide figure to share. In route-12 the block takes 1.61 mV (0.134%) on ``VDD`` and 1.62 mV (0.135%) on ``VSS`` at 82.55 mW, the power of the testbench workload at 120 MHz, with the supply at 1.20 V (route-11: 0.195% and 0.163% at 79.51 mW). On the figure of route-12, a chip that holds each cell to 3% in all can take up to 2.86% on its own grid down to the block's pins.
+The locked limit on static IR drop is 3% on each rail, with the block fed at its TopMetal1 pins. Because the drops of the chip's grid and the block's grid add, the chip's drop down to these pins comes on top of the block's. The partition hand-off sheet gives the block the whole 3% and names no chip-wide figure to share. In route-19 the block takes 2.66 mV (0.222%) on ``VDD`` and 1.88 mV (0.157%) on ``VSS`` at 81.68 mW, the power of the testbench workload at 120 MHz, with the supply at 1.20 V (route-12: 0.134% and 0.135% at 82.55 mW; route-11: 0.195% and 0.163% at 79.51 mW). On the figure of route-19, a chip that holds each cell to 3% in all can take up to 2.77% on its own grid down to the block's pins.
 
 Keep-outs
 ---------
@@ -358,7 +358,7 @@ Inside the block, standard cells are kept 40 um from each SRAM by removing the r
 Scan
 ----
 
-Every flip-flop of the design is a scan flip-flop, on one of eight chains. The spare flip-flops (section Spare cells) are in none. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-11 and route-12.
+Every flip-flop of the design is a scan flip-flop, on one of eight chains. The spare flip-flops (section Spare cells) are in none. No chain changes clock, and each chain shifts on the clock of its domain. The chains were stitched after placement in a serpentine order, and their order depends on the database they come from. The counts below are those of route-11, route-12 and route-19.
 
 .. list-table::
    :header-rows: 1
@@ -386,14 +386,14 @@ Every flip-flop of the design is a scan flip-flop, on one of eight chains. The s
 
 In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at 25 MHz (40 ns). ``scan_en`` is also the test enable of the clock gates, which are open while the chains shift. ``scan_mode`` bypasses the reset synchronizers. No chain ends on the first stage of a synchronizer. A chip that joins chains of different domains must add a lockup element between them. In functional operation both controls must be held at 0.
 
-Capture at the shift frequency is not a mode of its own. Its data paths are timed in the functional mode at a shorter period, and with ``scan_mode`` at 1 the reset pins are timed in the shift mode. A shift pattern through all eight chains of the final netlist passes in route-11 and route-12 (``make scan-shift``).
+Capture at the shift frequency is not a mode of its own. Its data paths are timed in the functional mode at a shorter period, and with ``scan_mode`` at 1 the reset pins are timed in the shift mode. A shift pattern through all eight chains of the final netlist passes in route-11, route-12 and route-19 (``make scan-shift``).
 
 The SRAMs' BIST ports are tied off inside the block, and no SRAM test port reaches the pins. All SRAMs can be read through the debug registers (STS estimator interface, section Debug reads).
 
 Spare cells
 -----------
 
-The base layers carry spare modules for a later change made in metal only. A module is placed on each point of a grid of at most 260 x 260 um over the standard-cell area. Points that fall on an SRAM or its 40 um halo move to the nearest placed cells, or are dropped when no register needs them, and modules in the bank channels belong to the fence of the bank beside them. Every register lies within 200 um of a module, centre to centre. In route-12 there are 52 modules at a pitch of 259.5 x 241.9 um, with 13,398 um2 of cells (1.31% of the standard-cell area), and the farthest register lies 197.6 um from its nearest module (placement report ``reports/place_spares.txt``).
+The base layers carry spare modules for a later change made in metal only. A module is placed on each point of a grid of at most 260 x 260 um over the standard-cell area. Points that fall on an SRAM or its 40 um halo move to the nearest placed cells, or are dropped when no register needs them, and modules in the bank channels belong to the fence of the bank beside them. Every register lies within 200 um of a module, centre to centre. In route-19, as in route-12, there are 52 modules at a pitch of 259.5 x 241.9 um, with 13,398 um2 of cells (1.31% of the standard-cell area), and the farthest register lies 197.6 um from its nearest module (placement report ``reports/place_spares.txt``).
 
 Each module contains two flip-flops with reset (``sg13g2_dfrbp_1``) and twelve gates: two NAND2, two NOR2, two inverters, an AND-OR-invert (``sg13g2_a21oi_1``), an XOR2, a 2:1 multiplexer, an AND2, an OR2 and an ``sg13g2_buf_8``. Every input is tied low through the module's own ``sg13g2_tielo`` cells, at most eight inputs to a tie cell, and every output is left open. The reset of each flip-flop is tied low with its clock and data, so an unused flip-flop holds Q at 0 and shows no unknown state in a gate-level simulation. The spare cells are in no scan chain, and no repair step may resize, move or remove them: every spare cell and tie net is dont_touch, the cells are held FIRM after detailed placement, and the routed repair and the late change's rounds stop when a spare has changed. The flip-flops are not sinks of the clock tree, because their clock pins are on tie nets.
 
@@ -406,7 +406,7 @@ The clock pin of a spare flip-flop joins a leaf net of the clock tree of its dom
 Antenna cells
 -------------
 
-The SRAM LEFs give antenna gate areas on their inputs (0.201 um2 on ``A_ADDR[6]``, for example), but the flow's antenna check credits the driving cell's diffusion and the kit's deck a diode that only a higher metal joins. Both therefore passed nets whose gates inside an SRAM break the rule of the kit's stricter deck (route-11: 6 places, worst ratio 238.3). An ``sg13g2_antennanp`` is placed beside each SRAM signal input and beside each gate that an SRAM output drives, before global routing (1,115 cells in route-12). Tied SRAM inputs and clock pins have none. Each cell is named after its pin (``antenna_<instance>_<pin>``), and after every repair that puts a buffer on such a net the cell is joined to its pin's net again. The kit's stricter antenna deck, which credits no diode that only a higher metal joins, is run on the GDS of both revisions by ``make strict-antenna`` and ``make eco-strict-antenna``.
+The SRAM LEFs give antenna gate areas on their inputs (0.201 um2 on ``A_ADDR[6]``, for example), but the flow's antenna check credits the driving cell's diffusion and the kit's deck a diode that only a higher metal joins. Both therefore passed nets whose gates inside an SRAM break the rule of the kit's stricter deck (route-11: 6 places, worst ratio 238.3). An ``sg13g2_antennanp`` is placed beside each SRAM signal input, beside each gate that an SRAM output drives and beside the enable input of each clock gate, before global routing (1,348 cells in route-19's final database, 144 of them at clock gates; 1,115 in route-12). Clock pins have none, and a tied SRAM input has one only where its tie cell stands over 100 um from the pin after the tie cells have been moved to their pins. Each cell is named after its pin (``antenna_<instance>_<pin>``), and after every repair that puts a buffer on such a net the cell is joined to its pin's net again. The kit's stricter antenna deck, which credits no diode that only a higher metal joins, is run on the GDS of both revisions by ``make strict-antenna`` and ``make eco-strict-antenna``.
 
 Views
 -----
@@ -442,33 +442,14 @@ The models have these limits. The clocks must be propagated at the top, since th
 
 The views carry the timing of the database they are built from.
 
-Open items
-----------
+Status of release 1.1
+---------------------
 
-Later runs of the flow are not releases. Route-14 (commit 3522596, run record route-14) moved far tie cells of SRAM inputs to their pins and clocked two far ``clk_sample`` registers through a bank channel; its base failed the sign-off command's slew item on two pins (2.649 ns against 2.507 at the slow corner), its ``clk_sample`` skew is 0.377 ns with SRAM pins, and the stricter antenna deck gives one place at 201.2 on a clock gate's enable, none over 220. Route-16 (commit c595c62, run record route-16) adds a buffer beside each driver over the slew limit on the routed database and puts each bank's ``A_CLK`` on the leaf of its write-port registers: no pin over a limit, ``clk_sample`` 0.304 ns and ``clk_core`` 0.195 ns with SRAM pins, but the sign-off DRC finds one Metal2 notch within one net at (988.32, 1,447.07) um, which the final stage of commit f28c0ba routes again. Pins, views and the figures of this manual stay route-12's.
+Route-19's two revisions pass every check of the sign-off command and every own check of the project: the ``clk_sample`` and ``clk_core`` skews (0.267 and 0.207 ns with SRAM pins, against 0.35 ns), the kit's stricter antenna deck on both GDS (no place over 200), local density (no 50 um bin over 70% at placement, after the tree or at the end), the macro paths at 8.3333 ns (none under 0.35 ns, worst 0.425 ns), the scan shift through all eight chains, the four-state reset check, the late change's count and the views read back.
 
-The base revision of route-12 passes every check of the sign-off command and every check of the project's own but two:
+Earlier runs of this release missed some of these. Route-12 (commit b64f502) passed the sign-off command on both revisions but had 0.525 ns of ``clk_sample`` skew, set by two capture registers east of the bank block, and 7 places over 200 in the stricter deck on tied BIST address pins. Route-14 moved far tie cells to their pins and hung those registers on a channel tap, and failed the sign-off command's slew item on two pins. Route-16 added a buffer beside each driver over the slew limit on the routed database and put each bank's ``A_CLK`` on the leaf of its write-port registers, and failed the sign-off DRC on one Metal2 notch inside one net, which route-19's final stage routes again. The ``clk_sample`` mean insertion at the slow corner is 0.65 ns earlier than route-12's, and a chip that had balanced its side to route-12's views should take the new views.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure (route-12)
-     - Target
-   * - ``clk_sample`` skew, registers and SRAMs, slow corner (clock report)
-     - 0.525 ns (``clk_core`` meets the target at 0.236 ns)
-     - 0.35 ns
-   * - the kit's stricter antenna deck on the base GDS
-     - 7 places over a ratio of 200, 2 of them over 220 (worst 230.8), all on tied BIST address pins of banks 0, 3 and 5, the same on the late change's GDS
-     - 200, with up to 220 allowed to stand
-
-The channel subtrees of ``clk_sample`` lie within 0.162 ns. The whole spread is in the spine of the tree, between ``u_capture.seq_count[0]`` at the west edge (2.632 ns) and two write-enable registers of the capture logic, ``u_capture.wr_en[5]`` and ``wr_en[7]``, placed east of the bank block and reached through a long-wire buffer of the tree (3.157 ns). Without those two the spread is 0.318 ns. A chip that times the block's ``clk_sample`` port registers against the mean arrival is not affected, since the sign-off command holds those within 0.168 ns of it.
-
-Route-11's other misses are met in route-12: no macro path is under 0.35 ns at 8.3333 ns (worst 0.486 ns), no 50 um bin is over 70% at placement, after the tree or at the end (worst 65.3%), and the bank reads keep 0.705 ns at 8.3333 ns and 0.385 ns at 8.0128 ns. The bank-read bar of 0.35 ns at 8.0128 ns was the project's, not the specification's, and is no longer held. The stricter antenna deck no longer finds any of route-11's six places, which were on SRAM signal inputs. Its new places are on BIST address inputs that the block ties off, each through its own tie cell about 200 um from the pin. These inputs got no antenna cell, and the deck's rule is not met there. The BIST inputs are never driven in operation, but the rule concerns the gates' exposure during manufacture.
-
-Up to commit c190c50 the clock-tree stage did not repeat from run to run. Each bank's ``B_CLK`` joins one of eight capture leaves that tie at four capture registers each, and the tie was broken in the order of memory addresses. From commit b74feb8 the leaves are ranked by name. Route-11 and a second clean run beside it (route-11b, the same flow with a third routed pass) gave the same bytes for the globally and the detailed-routed databases at 8 threads (run record route-11, section Repeatability).
-
-The late-change revision of route-12 also passes every check of the sign-off command (run record late change on route-12). It misses the same two targets of the project's own as the base, since the tree is frozen and its rounds did not touch the tied BIST nets. Its bank read paths keep 0.384 ns at 8.0128 ns, and 14 of its macro paths are under 0.35 ns there, the worst at 0.164 ns; the 0.35 ns bar belongs to 120 MHz.
+Up to commit c190c50 the clock-tree stage did not repeat from run to run. Each bank's ``B_CLK`` joins one of eight capture leaves that tie at four capture registers each, and the tie was broken in the order of memory addresses. From commit b74feb8 the leaves are ranked by name. Route-16 and route-17, the same commit at 8 and 7 threads, gave the same bytes for the routed database before repair.
 
 Pin positions
 -------------

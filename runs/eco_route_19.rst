@@ -30,7 +30,7 @@ cells added or moved                            82 (project count 82)       63 (
 Own checks
 ----------
 
-The floorplan check passes on the late change's database, with no 50 um bin over 70% (worst 65.8%). The scan shift passes through all eight chains, the 104 spare flip-flops outside them. The routed report at 8.0128 ns (``eco_route_19_final_8.0128.txt``) gives setup WNS +0.052 ns, bank reads at 0.344 ns, 17 macro paths under 0.35 ns with the worst at 0.104 ns (the 0.35 ns bar belongs to 120 MHz), and SRAM input hold down to +0.117 / +0.030 ns at slow / fast. The clock report gives the base's skews (``clk_core`` 0.207 ns, ``clk_sample`` 0.267 ns), since the tree is frozen (``eco_route_19_clocks.txt``). The views were built and read back, with port slacks within 1.3 ps of the block at each corner. {ECO_STRICT}
+The floorplan check passes on the late change's database, with no 50 um bin over 70% (worst 65.8%). The scan shift passes through all eight chains, the 104 spare flip-flops outside them. The routed report at 8.0128 ns (``eco_route_19_final_8.0128.txt``) gives setup WNS +0.052 ns, bank reads at 0.344 ns, 17 macro paths under 0.35 ns with the worst at 0.104 ns (the 0.35 ns bar belongs to 120 MHz), and SRAM input hold down to +0.117 / +0.030 ns at slow / fast. The clock report gives the base's skews (``clk_core`` 0.207 ns, ``clk_sample`` 0.267 ns), since the tree is frozen (``eco_route_19_clocks.txt``). The views were built and read back, with port slacks within 1.3 ps of the block at each corner. The stricter antenna deck on its GDS finds no place over 200 (``eco_route_19_strict_antenna.txt``).
 
 Release mode
 ------------

@@ -30,3 +30,10 @@ spare modules                                  52, farthest register        52, 
 =============================================  ===========================  ==============================
 
 The placement density figure is the floorplan check run on route-19's placed database after the make had passed it (``make ci`` runs it at placement; ``make signoff`` runs it after the tree and on the final database). The global routing stage placed or joined 1,320 antenna cells (route-16: 1,159), the 144 clock-gate cells among them. The routed repairs buffered 135 and 8 drivers over their capacitance or slew limit on the scaled parasitics, and no pin is over a limit at sign-off.
+
+Late change and release mode
+----------------------------
+
+The late change in the same make gives SIGNOFF PASS for ``signoff/sts_eco.toml``, 30 checks, with setup +0.052 ns and hold +0.030 ns at 8.0128 ns and 82 cells added or moved (``eco_route_19.rst``). The own checks passed on both revisions: the floorplan check, the scan shift, the four-state reset check, the late change's count, the views read back, and the stricter antenna deck (no place over 200 on either GDS). The make exited 0 after 14,934 s (4 hours 8 minutes).
+
+``signoff run signoff/sts.toml --release --out build/signoff/sts_release``, started in the same clone once the make's base sign-off had passed, gives SIGNOFF PASS with 30 checks (``route_19_release.txt``); the late change's release run is in ``eco_route_19.rst``.

@@ -2,37 +2,38 @@
 
 `sts` estimates the residual carrier offset of one STS segment by maximum likelihood and re-estimates its 32-tap channel impulse response, for secure 802.15.4z ranging in a UWB anchor. A segment of 16,384 samples is captured into eight two-port banks on the 124.8 MHz sample clock. Two hypothesis rows then derotate and correlate it with the STS code over a 16-point grid, up to six refine steps and a final pass, and the offset, metrics and both CIRs leave on a 70-word result frame. The block is flat on IHP SG13G2, with 12 SRAMs, a 120 MHz core clock and a later timing ECO to 124.8 MHz.
 
-![routed layout of the base revision, run route-12](runs/route_12.png)
+![routed layout of the base revision, run route-19](runs/route_19.png)
 
-Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin, and local density held at every stage. Run route-12 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=8 FLOW_CPUS=0-7` in a clean clone of commit b64f502, with an empty build folder and HOME (`runs/route_12.rst`).
+Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins and the clock gates' enables, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin with the far `clk_sample` registers and the banks' write clocks on channel leaves, local density held at every stage, slew buffering on the routed database and a final-stage reroute of the sign-off DRC's places.
 
-**The design is not signed off, and release 1.1 is not declared.** Route-19, one clean `make -k signoff RECORD=--record NUM_CORES=14 FLOW_CPUS=0-14` of commit f28c0ba (`runs/route_19.rst`), gives SIGNOFF PASS for `signoff/sts.toml` on the base revision (29 checks; setup +0.299 ns, hold +0.002 ns), with `clk_core` at 0.207 ns and `clk_sample` at 0.267 ns with SRAM pins and no 50 um bin over 70%; its stricter antenna deck, its late change and the release sign-offs were still running when this was written, so the release is not declared. Route-16 (commit c595c62, `runs/route_16.rst`) had failed the sign-off DRC on one Metal2 place, a 5 nm jog of one net off its track that forms a notch the router does not check; commit f28c0ba routes the nets at such places again in the final stage (`flow/drc_places.tcl`), and route-19's DRC passed. The figures below stay route-12's, the last run whose two revisions passed the sign-off command.
+**Release 1.1 is declared at commit f28c0ba.** Run route-19 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=14 FLOW_CPUS=0-14` in a clean clone of that commit, with an empty build folder and HOME (`runs/route_19.rst`, `runs/eco_route_19.rst`). It gives SIGNOFF PASS for `signoff/sts.toml` and `signoff/sts_eco.toml`, every own check passes, and it exits 0 after 4 hours 8 minutes; `signoff run --release` then passes on both configurations in the same clone. At that commit `signoff/pending` held two rows of the project's own (the `clk_sample` skew and the stricter antenna deck), which the sign-off command reads no item from; route-19 meets both, and they were removed after it. Later commits change records, documents and `signoff/pending` only.
 
-The base revision of route-12 gives SIGNOFF PASS and passes every own check but two, each with one attempt at its cause at that time: the `clk_sample` skew is 0.525 ns against the project's 0.35 ns, and the kit's stricter antenna deck finds 7 places over a ratio of 200, 2 of them over 220, all on tied BIST address pins of the banks, so `make -k signoff` ends with an error from `strict-antenna` and `eco-strict-antenna` and from nothing else (it took 4 hours 37 minutes). The late change to 124.8 MHz, in the same make, gives SIGNOFF PASS with 66 cells added or moved (`runs/eco_route_12.rst`).
+- Base revision, 120 MHz: SIGNOFF PASS for `signoff/sts.toml` in both modes, 29 checks, setup +0.299 ns and hold +0.002 ns (`runs/route_19_signoff.txt`). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks (`runs/route_19_release.txt`).
+- Late change, 124.8 MHz: rounds 1 and 2 on a copy of route-19's routed base in the same make, from -0.022 ns at 8.0128 ns on the base: SIGNOFF PASS for `signoff/sts_eco.toml`, 30 checks, setup +0.052 ns and hold +0.030 ns, 77 cells added and 5 moved, 82 against the limit of 1,500 by the project's count and by the sign-off command (`runs/eco_route_19.rst`). `signoff run --release` on it: SIGNOFF PASS, 31 checks (`runs/eco_route_19_release.txt`).
+- Own targets: `clk_core` 0.207 ns and `clk_sample` 0.267 ns of skew with SRAM pins; no place over 200 in the kit's stricter antenna deck on either GDS; no 50 um bin over 70% at placement, after the tree or at the end of either revision; no macro path under 0.35 ns at 8.3333 ns.
 
-- Base revision, 120 MHz: SIGNOFF PASS for `signoff/sts.toml` in both modes, 29 checks (`runs/route_12_signoff.txt`). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks (`runs/route_12_release.txt`).
-- Late change, 124.8 MHz: rounds 1 and 2 on a copy of route-12's routed base in the same make, from -0.041 ns at 8.0128 ns on the base: SIGNOFF PASS for `signoff/sts_eco.toml`, 30 checks, setup +0.075 ns and hold +0.031 ns, 62 cells added and 4 moved (`runs/eco_route_12.rst`). `signoff run --release` on it: SIGNOFF PASS, 31 checks (`runs/eco_route_12_release.txt`).
+Before it, route-12 (commit b64f502) passed the sign-off command on both revisions but missed the `clk_sample` skew (0.525 ns) and the stricter antenna deck (7 places over 200); route-14 (3522596), route-15 (41204ab), route-16 (c595c62) and route-18 (9abc585) each failed or were stopped on the way (`runs/runs.rst`).
 
 ## Targets and results
 
-Figures are from route-19 (commit f28c0ba, RTL of commit 7e14dd9) and route-12 (commit b64f502), base revision unless the row says otherwise, with route-11 (release 1.0) beside them. Route-19's late change was running when its column was written; its rows say so. `runs/runs.rst` lists every run with its commit.
+Figures are from route-19 (commit f28c0ba, RTL of commit 7e14dd9) and route-12 (commit b64f502), base revision unless the row says otherwise, with route-11 (release 1.0) beside them. `runs/runs.rst` lists every run with its commit.
 
 | Target | Specification | Route-19 | Route-12 | Route-11 | Source |
 |---|---|---|---|---|---|
-| Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks; release mode PASS, 30 | PASS, 29 checks | PASS, 29 checks | `runs/route_12_signoff.txt` |
+| Sign-off, base revision at 120 MHz | SIGNOFF PASS in `func` and `shift` | PASS, 29 checks; release mode PASS, 30 | PASS, 29 checks | PASS, 29 checks | `runs/route_19_signoff.txt`, `runs/route_12_signoff.txt` |
 | Routed setup and hold, every corner, both modes | no negative slack | met; setup +0.299 ns (slow), hold +0.002 ns (fast) | met; setup +0.279 ns at 8.3333 ns (slow), hold +0.001 ns (fast) | +0.337 / +0.050 ns | sign-off |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over | 0 pins over (route-14: **2 slew pins over, sign-off FAIL**; route-16: 0) | 0 | sign-off, `runs/route_14_signoff.txt`, `runs/route_16_signoff.txt` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over | 0 pins over (route-14: **2 slew pins over, sign-off FAIL**; route-16: 0) | 0 | sign-off, `runs/route_19_signoff.txt`, `runs/route_14_signoff.txt`, `runs/route_16_signoff.txt` |
 | Ports without a buffer | none | 0 | 0 | 0 | sign-off |
 | Clock pin slew, typical | at most 150 ps | 62.8 ps | 68.7 ps | 75.3 ps | sign-off |
 | Port-register skew | at most 0.5 ns (clk_reg 0.75 ns) | 0.146 ns | 0.168 ns | 0.200 ns | sign-off |
-| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.207 / 0.267 ns, met | 0.236 ns met / **0.525 ns missed** (route-14: 0.234 / **0.377 ns**; route-16: 0.195 / 0.304 ns) | 0.264 / 0.572 ns | clock report, `runs/route_12_clocks.txt`, `runs/route_14_clocks.txt`, `runs/route_16_clocks.txt` |
+| clk_core / clk_sample skew, registers and SRAMs, slow | at most 0.35 ns | 0.207 / 0.267 ns, met | 0.236 ns met / **0.525 ns missed** (route-14: 0.234 / **0.377 ns**; route-16: 0.195 / 0.304 ns) | 0.264 / 0.572 ns | clock report, `runs/route_19_clocks.txt`, `runs/route_12_clocks.txt`, `runs/route_14_clocks.txt`, `runs/route_16_clocks.txt` |
 | Insertion delay, clk_core, slow | about 2.5 ns or less | 2.446 to 2.653 ns, mean 2.533 ns | 2.447 to 2.683 ns, mean 2.535 ns | 2.547 to 2.811 ns, mean 2.650 ns | clock report |
-| Macro paths at 8.3333 ns | none under 0.35 ns | 0 of 1,130 under, worst 0.425 ns | 0 of 1,130 under, worst 0.486 ns | 1 under, 0.337 ns | `runs/route_12_final_8.3333.txt` |
+| Macro paths at 8.3333 ns | none under 0.35 ns | 0 of 1,130 under, worst 0.425 ns | 0 of 1,130 under, worst 0.486 ns | 1 under, 0.337 ns | `runs/route_19_final_8.3333.txt`, `runs/route_12_final_8.3333.txt` |
 | Bank read paths (256) at 8.3333 ns | at least 0.35 ns | 0.664 ns, wire behind `B_DOUT` at most 0.004 ns | 0.705 ns, wire behind `B_DOUT` at most 0.003 ns | 0.639 ns, wire up to 0.152 ns | same |
 | SRAM input hold, slow / fast | no negative slack | +0.057 / +0.002 ns with 695 delay cells | +0.064 / +0.001 ns with 724 delay cells | +0.154 / +0.050 ns, 950 | routed report |
 | Local placement density, 50 um bins | at most 70% at placement, after the tree and at the end | 0 bins over at each; worst 63.7%, 64.0% and 65.8% | 0 bins over at each; worst 63.7%, 64.0% and 65.3% | 92 bins over at the end, worst 96.6% | floorplan check |
-| Stricter antenna deck, base GDS | no place over 200, none over 220 | 0 over 200, met | **7 over 200, 2 over 220, worst 230.8, all on tied BIST address pins; missed** (route-14: **1 over 200, at 201.2**, none over 220) | 6 over 200, 3 over 220 | `runs/route_12_strict_antenna.txt`, `runs/route_14_strict_antenna.txt` |
-| Spare cells | every register within about 200 um of a module, about 1.5% of the cell area | 52 modules, pitch 259.5 x 241.9 um, 13,398 um2 (1.31%), farthest register 197.6 um | 52 modules, pitch 259.5 x 241.9 um, 13,398 um2 (1.31%), farthest register 197.6 um | none | `runs/route_12_spares.txt` |
+| Stricter antenna deck, base GDS | no place over 200, none over 220 | 0 over 200, met | **7 over 200, 2 over 220, worst 230.8, all on tied BIST address pins; missed** (route-14: **1 over 200, at 201.2**, none over 220) | 6 over 200, 3 over 220 | `runs/route_19_strict_antenna.txt`, `runs/route_12_strict_antenna.txt`, `runs/route_14_strict_antenna.txt` |
+| Spare cells | every register within about 200 um of a module, about 1.5% of the cell area | 52 modules, pitch 259.5 x 241.9 um, 13,398 um2 (1.31%), farthest register 197.6 um | 52 modules, pitch 259.5 x 241.9 um, 13,398 um2 (1.31%), farthest register 197.6 um | none | `runs/route_19_spares.txt`, `runs/route_12_spares.txt` |
 | Throughput, last sample to accepted `res_last` | at most 33,000 core cycles | 31,614 | 31,614 | 31,614 | bench `test=workload` |
 | Refine turnaround | at most 100 cycles | 50 | 50 | 50 | bench `test=workload` |
 | Standard cells | about 31,000 (estimate), ceiling 62,000 | 58,466 after synthesis (the same RTL) | 58,466 after synthesis, buffers and ties aside | the same | synthesis |
@@ -40,22 +41,24 @@ Figures are from route-19 (commit f28c0ba, RTL of commit 7e14dd9) and route-12 (
 | Outline | 2,370 x 1,975 um (locked goal) | 2,370 x 1,975 um | 2,370 x 1,975 um | the same | sign-off goals |
 | Power, workload at 120 MHz | reported | 81.7 mW | 82.6 mW | 79.5 mW | sign-off |
 | Static IR drop | at most 3% | 0.222% (VDD), 0.157% (VSS) | 0.134% (VDD), 0.135% (VSS) | 0.195% / 0.163% | sign-off |
-| **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | running | PASS, 30 checks | PASS, 30 checks | `runs/eco_route_12_signoff.txt` |
-| Late change: setup and hold at 8.0128 ns | no negative slack | running | met; setup +0.075 ns (slow), hold +0.031 ns (fast) | +0.054 / +0.050 ns | sign-off |
-| Late change: disturbance | at most 1,500 cells added or moved | running | 66 by the project's count (62 added, 4 moved), 63 by the sign-off command, which leaves out 3 diodes of the router's antenna repair | 13 | `runs/eco_route_12_count.txt` |
-| Late change: frozen netlist, tree, pins, outline, spares | unchanged | running | frozen and equiv pass; flops, macros, pins, 2,655 tree cells and 936 spare cells unchanged | passed, 2,392 tree cells, no spares | sign-off, count |
-| Late change: density, stricter antenna deck | at most 70%; no place over 200 | running | 0 bins over 70% (worst 65.7%); deck the base's 7 places over 200, 2 over 220 | density failed, deck not run | floorplan check, `runs/eco_route_12_strict_antenna.txt` |
-| Late change: power, workload at 124.8 MHz | reported | running | 85.2 mW | 82.0 mW | sign-off |
+| **Late change at 124.8 MHz**, sign-off | SIGNOFF PASS in `func` and `shift` | PASS, 30 checks; release mode PASS, 31 | PASS, 30 checks | PASS, 30 checks | `runs/eco_route_19_signoff.txt`, `runs/eco_route_12_signoff.txt` |
+| Late change: setup and hold at 8.0128 ns | no negative slack | met; setup +0.052 ns (slow), hold +0.030 ns (fast) | met; setup +0.075 ns (slow), hold +0.031 ns (fast) | +0.054 / +0.050 ns | sign-off |
+| Late change: disturbance | at most 1,500 cells added or moved | 82 by the project's count (77 added, 5 moved) and by the sign-off command | 66 by the project's count (62 added, 4 moved), 63 by the sign-off command, which leaves out 3 diodes of the router's antenna repair | 13 | `runs/eco_route_19_count.txt`, `runs/eco_route_12_count.txt` |
+| Late change: frozen netlist, tree, pins, outline, spares | unchanged | frozen and equiv pass; flops, macros, pins, 2,556 tree cells and 936 spare cells unchanged | frozen and equiv pass; flops, macros, pins, 2,655 tree cells and 936 spare cells unchanged | passed, 2,392 tree cells, no spares | sign-off, count |
+| Late change: density, stricter antenna deck | at most 70%; no place over 200 | 0 bins over 70% (worst 65.8%); deck: no place over 200 | 0 bins over 70% (worst 65.7%); deck the base's 7 places over 200, 2 over 220 | density failed, deck not run | floorplan check, `runs/eco_route_19_strict_antenna.txt`, `runs/eco_route_12_strict_antenna.txt` |
+| Late change: power, workload at 124.8 MHz | reported | 84.3 mW | 85.2 mW | 82.0 mW | sign-off |
 
-## Open items
+## Open items and weaknesses
 
-The items below stand in `signoff/pending` with their figures and causes, or are named here.
+No item stands in `signoff/pending`. These weaknesses are known, none of them a miss of a target:
 
-- **Metal2 place at sign-off DRC**, route-15 and route-16: one M2.b place (0.21 um) at (988.32, 1,447.07) um in net `_032863_`, where the router reported no violation: its wire leaves a via stack 5 nm off the track, and the via pads and wire form a stair whose corners the deck reads 0.2099 um apart within the net. 1,065 nets of route-15 have such short pieces, so no search on the wiring can tell the one place; the final stage now routes the nets at the places that the sign-off DRC lists in `flow/drc_places.tcl` again, and stops if one comes back the same (commit f28c0ba; route-19's base passes the sign-off DRC). The slew and Metal2 rows left `signoff/pending` at commit 9abc585: route-16's sign-off passed the slew item and asked for that row to go.
-- **`clk_sample` skew**: met in route-15 (0.296 ns) and route-16 (0.304 ns, registers and SRAM pins, slow; `runs/route_16_clocks.txt`) by the third attempt at its cause, each bank's `A_CLK` on the leaf of the registers that drive its write port. Route-12 had 0.525 ns (channel taps at the mouth nearest the clock pin) and route-14 0.377 ns (registers beyond the far mouth on the channel tap; `A_CLK` of banks 4 and 6 then set the skew). The row stays in `signoff/pending` until a run that passes sign-off shows it.
-- **Stricter antenna deck**: route-14 had 1 place over 200 on the base GDS, at 201.2, on the `GATE` input of the clock gate `u_refine.u_gate_pass.u_cell`; route-15 had none over 200. Commit fbd0d7f puts an antenna cell beside each clock gate's enable input (144), the third attempt; no run with it has reached the deck yet. Route-12's seven places on tied BIST pins went with route-14's tie moves. The row stays until a run that passes sign-off shows no place over 200.
+- Hold at the fast corner is thin: +0.002 ns at the base's sign-off (route-16: +0.004 ns, route-15: +0.0002 ns), at SRAM inputs and register paths that the routed repair holds with a 0.05 ns margin on its own extraction.
+- `flow/drc_places.tcl` holds one place of this layout. A change upstream that moves the net there makes the final stage stop (by design), and a new place elsewhere needs a new entry from a sign-off run. The final stage's incremental routing also rerouted 129 nets on route-16's copy, clock balance nets among them, which the sign-off of route-19 has timed.
+- The 1,065 short off-track jogs of the router's wiring (route-15's count) can form other notches in another layout; route-12, route-14 and route-19 had none.
+- Why the write-port clock change took the `B_DOUT` drivers off the routed repair's buffering (route-14: 0.149 and 0.159 ns behind `B_DOUT` in banks 0 and 2, route-19 at most 0.004 ns) was not examined.
+- Density-bin arithmetic exists twice (`open.tcl` and `check_floorplan.py`).
 
-## Release 1.1 (not declared)
+## Release 1.1
 
 The RTL, outline, macro placement and supplies are those of release 1.0. What changed in the base layers, each at the cause that route-11 showed:
 
@@ -68,9 +71,15 @@ The RTL, outline, macro placement and supplies are those of release 1.0. What ch
 - Clock taps: each channel of each clock is tapped at the mouth nearest the clock pin (`clk_sample` at the west mouth), and the clock report gives arrivals by subtree.
 - The north band of long wires in route-4 to route-11's pictures is named in `runs/route_11_long_nets.txt`: 353 nets in the north half with over 500 um of horizontal wire, mostly on Metal5, led by row 1's datapath, refine to its result stream and the bank reads to `u_read`. Every run's final reports now list them.
 
-Route-14 (commit 3522596) added the second attempts: far tie cells of SRAM inputs moved to their pins before global routing, and `clk_sample` registers beyond the far mouth of the bank channels on the channel's tap.
+Later commits added, each at the cause that a run showed:
 
-Release 1.1 is not declared. Route-16's base fails the sign-off DRC on one Metal2 place, and no run with the fix for it has finished; the stricter antenna deck's goal was missed by route-14 and met by route-15, and its third attempt (antenna cells at the clock gates' enables) has not reached the deck. After route-14's commit 3522596, `main` merged the branches `release-1.1-slew` and `release-1.1-write-clocks` (commit f9b24a3, run as route-16), commit c8c3d44 gathered two repeated pieces of those fixes into procedures of their own with no change in behaviour (the tree stage gave the same database bytes on route-12's placement), commit fbd0d7f added the antenna cells at the clock gates, commit 9abc585 took the slew and Metal2 rows out of `signoff/pending`, and commit f28c0ba added the final stage's routing of the DRC places; the other later commits change records and documents. Between b64f502 and 3522596, commit 3619216 changed only a comment of the antenna-cell procedure. A side branch (commit 9d73dd3, route-12c) spreads density ahead of the repairs instead of after them and is not merged (`runs/route_12.rst`).
+- Tie cells: tie cells of SRAM inputs that stand over 100 um from their pin move to it before global routing, and a tied input whose tie cell is still far gets an antenna cell (route-12's seven places over 200 on tied BIST pins; `runs/route_14.rst`).
+- `clk_sample`: registers beyond the far mouth of the bank channels hang on the channel's tap, and each bank's `A_CLK` on the leaf of the registers that drive its write port (0.525 ns in route-12, 0.377 ns in route-14, 0.267 ns in route-19).
+- Slew: a buffer beside the driver of each net over the slew limit on the routed database's scaled parasitics (route-14 and route-15 failed the sign-off command's slew item).
+- Antenna cells beside the enable input of each of the 144 clock gates (route-14's one place over 200 in the stricter deck, at 201.2).
+- The final stage routes again the nets at the places in `flow/drc_places.tcl` (route-15's and route-16's Metal2 notch).
+
+Release 1.1 is declared at commit f28c0ba on run route-19, whose figures stand in Targets and results above. Release 1.0 stays buildable from its commit.
 
 ## Release 1.0
 
@@ -90,16 +99,16 @@ These items stand in `signoff/pending` and under Targets and results. The later 
 
 ## Clock tree and closure
 
-Route-4's 1.9 ns of `clk_core` skew came from clock gates that each drove up to 1,766 registers spread over the die. The tree stage (`flow/scripts/cts.tcl`) now splits such gates into copies placed among their registers, feeds the sinks inside the bank channels from a buffer at each channel's mouth (no vertical clock layer crosses an SRAM), takes the SRAM clock pins off the tree and rejoins them beside the pin, splits nets over the fanout limit, and balances subtrees on parasitics from a global route. A stage on the routed database (`flow/scripts/repair_routed.tcl`) repairs slew, capacitance, setup at 8.0128 ns and hold at both corners, and reroutes what changed. It runs twice: the second pass times the first one's database on a new extraction, since the first pass's new routes change the coupling of nets around them, and in route-9 and route-9b that had left a capacitance miss and a hold miss at sign-off (`runs/route_9.rst`). In route-11 the second pass found a hold miss of -0.176 ns and 11 overloaded drivers and mended them. It times against parasitics extracted in a process of its own, with the kit's via resistances and the sign-off command's spread of wire capacitance over the corners. Delay cells are kept out of its fanout buffering. Each driver whose extracted load is over 80% of its capacitance limit gets a buffer beside it, since `repair_design` cannot mend a net whose parasitics come from a SPEF. The routed repair, the late change's rounds, the own reports and the hand-off SPEF share one extraction (`flow/scripts/spef.tcl`). The steps and their effect are in `runs/route_5.rst` to `runs/route_11.rst`. Up to commit c190c50 the tree stage gave a different tree on each run of the same placed database (315, 340 and 321 balance buffers in three runs). The cause was the leaf that each bank's `B_CLK` joins: every bank has eight capture leaves with four capture registers each, and the tie was broken in the order of odb handles, which are memory addresses. Commit b74feb8 ranks them by name, and two runs of the stage on route-8's placed database then gave the same database bytes (`runs/route_8.rst`, section The tree stage does not repeat). Route-11 and route-11b, two clean runs side by side at 8 threads, gave the same bytes through detailed routing (`runs/route_11.rst`, section Repeatability).
+Route-4's 1.9 ns of `clk_core` skew came from clock gates that each drove up to 1,766 registers spread over the die. The tree stage (`flow/scripts/cts.tcl`) now splits such gates into copies placed among their registers, feeds the sinks inside the bank channels from a buffer at each channel's mouth (no vertical clock layer crosses an SRAM), takes the SRAM clock pins off the tree and rejoins them beside the pin, splits nets over the fanout limit, and balances subtrees on parasitics from a global route. A stage on the routed database (`flow/scripts/repair_routed.tcl`) repairs slew, capacitance, setup at 8.0128 ns and hold at both corners, and reroutes what changed. It runs twice: the second pass times the first one's database on a new extraction, since the first pass's new routes change the coupling of nets around them, and in route-9 and route-9b that had left a capacitance miss and a hold miss at sign-off (`runs/route_9.rst`). In route-11 the second pass found a hold miss of -0.176 ns and 11 overloaded drivers and mended them. It times against parasitics extracted in a process of its own, with the kit's via resistances and the sign-off command's spread of wire capacitance over the corners. Delay cells are kept out of its fanout buffering. Each driver whose extracted load is over 80% of its capacitance limit gets a buffer beside it, since `repair_design` cannot mend a net whose parasitics come from a SPEF, and so does the driver of each net with a pin over the slew limit on the parasitics scaled by 1/0.8 (route-14 and route-15 had two slew pins over at sign-off; `runs/route_14.rst`). The final stage routes again the nets at the places listed in `flow/drc_places.tcl`, where the sign-off DRC found a rule that the router does not check (route-15 and route-16: a Metal2 notch inside one net; `runs/route_16.rst`). The routed repair, the late change's rounds, the own reports and the hand-off SPEF share one extraction (`flow/scripts/spef.tcl`). The steps and their effect are in `runs/route_5.rst` to `runs/route_11.rst`. Up to commit c190c50 the tree stage gave a different tree on each run of the same placed database (315, 340 and 321 balance buffers in three runs). The cause was the leaf that each bank's `B_CLK` joins: every bank has eight capture leaves with four capture registers each, and the tie was broken in the order of odb handles, which are memory addresses. Commit b74feb8 ranks them by name, and two runs of the stage on route-8's placed database then gave the same database bytes (`runs/route_8.rst`, section The tree stage does not repeat). Route-11 and route-11b, two clean runs side by side at 8 threads, gave the same bytes through detailed routing (`runs/route_11.rst`, section Repeatability).
 
-| Figure, slow corner | route-4 | route-5 | route-6 | route-7 | route-8 | route-11 | route-12 | route-14 |
-|---|---|---|---|---|---|---|---|---|
-| Setup WNS at 8.3333 ns, sign-off | -1.434 ns | -0.301 ns | +0.107 ns | +0.207 ns | +0.323 ns | +0.337 ns | +0.279 ns | +0.252 ns |
-| Hold WNS, sign-off | -0.222 ns (fast) | met | +0.027 ns | +0.039 ns | +0.048 ns | +0.050 ns | +0.001 ns | +0.003 ns |
-| clk_core / clk_sample skew, clock report | 1.918 / 0.718 ns | 1.103 / 0.367 ns | 0.435 / 0.402 ns | 0.232 / 0.525 ns (0.269 / 0.603 ns extracted as sign-off extracts) | 0.512 / 0.339 ns | 0.264 / 0.572 ns | 0.236 / 0.525 ns | 0.234 / 0.377 ns |
-| Slew / capacitance pins over | 184 / 138 | 75 / 86 | 3 / 18 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | 2 / 0 |
-| Bank read slack at 8.0128 ns | 0.346 ns | 0.343 ns | 0.364 ns | 0.323 ns (0.313 ns) | 0.324 ns | 0.319 ns | 0.385 ns | 0.234 ns |
-| Sign-off verdict | FAIL | FAIL | OPEN (electrical) | PASS | PASS | PASS | PASS | FAIL (electrical) |
+| Figure, slow corner | route-4 | route-5 | route-6 | route-7 | route-8 | route-11 | route-12 | route-14  | route-16 | route-19 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Setup WNS at 8.3333 ns, sign-off | -1.434 ns | -0.301 ns | +0.107 ns | +0.207 ns | +0.323 ns | +0.337 ns | +0.279 ns | +0.252 ns  | +0.256 ns | +0.299 ns |
+| Hold WNS, sign-off | -0.222 ns (fast) | met | +0.027 ns | +0.039 ns | +0.048 ns | +0.050 ns | +0.001 ns | +0.003 ns  | +0.004 ns | +0.002 ns |
+| clk_core / clk_sample skew, clock report | 1.918 / 0.718 ns | 1.103 / 0.367 ns | 0.435 / 0.402 ns | 0.232 / 0.525 ns (0.269 / 0.603 ns extracted as sign-off extracts) | 0.512 / 0.339 ns | 0.264 / 0.572 ns | 0.236 / 0.525 ns | 0.234 / 0.377 ns  | 0.195 / 0.304 ns | 0.207 / 0.267 ns |
+| Slew / capacitance pins over | 184 / 138 | 75 / 86 | 3 / 18 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | 2 / 0  | 0 / 0 | 0 / 0 |
+| Bank read slack at 8.0128 ns | 0.346 ns | 0.343 ns | 0.364 ns | 0.323 ns (0.313 ns) | 0.324 ns | 0.319 ns | 0.385 ns | 0.234 ns  | 0.341 ns | 0.344 ns |
+| Sign-off verdict | FAIL | FAIL | OPEN (electrical) | PASS | PASS | PASS | PASS | FAIL (electrical)  | FAIL (drc, 1 place) | PASS |
 
 Up to route-7 the clock and routed reports used the flow's nominal extraction, with 2-ohm vias and one RC corner. Route-8's and route-11's reports are extracted as the sign-off command extracts, and route-7's figures in parentheses were taken again that way (`runs/shared_extraction.rst`).
 
@@ -107,12 +116,12 @@ Up to route-7 the clock and routed reports used the flow's nominal extraction, w
 
 The late change runs `clk_core` at 8.0128 ns, with the clock uncertainty kept at the locked 0.25 ns. It makes two rounds of sizing and buffering on a copy of the routed base database, and changes no flop, clock-tree cell, pin or macro. `signoff/sts_eco.toml` judges it with the same locked limits and a `[frozen]` table on the base, and gives the workload bench the 8.0128 ns period for power. `eco/count_changes.py` counts the cells added and moved against the base and checks what must not change.
 
-- Round 1 (`eco/round.tcl` with `ECO_ROUND=1`) is timed with the base sign-off's own parasitics. On route-12's base it found setup at -0.041 ns on 2 endpoints and hold at +0.001 ns, and added 43 cells and resized 8.
-- Round 2 (the same script with `ECO_ROUND=2` and its weak-driver step) is timed with an extraction of round 1's database by the flow's `extract.tcl`. On route-12 it buffered 5 weak drivers, added 19 cells and resized 3.
-- Each round joins the antenna cells at the SRAMs to their pins' nets again after its buffering, and stops if a spare cell has changed.
-- Together: 62 cells added and 4 moved, 66 against the limit of 1,500 by the project's count and 63 by the sign-off command, which leaves out 3 diodes of the router's antenna repair.
+- Round 1 (`eco/round.tcl` with `ECO_ROUND=1`) is timed with the base sign-off's own parasitics. On route-19's base it found setup at -0.022 ns on 1 endpoint and hold at +0.002 ns, and added 58 cells and resized 3.
+- Round 2 (the same script with `ECO_ROUND=2` and its weak-driver step) is timed with an extraction of round 1's database by the flow's `extract.tcl`. On route-19 it started at +0.023 ns, buffered 4 weak drivers, added 19 cells and resized 10.
+- Each round joins the antenna cells at the SRAMs and clock gates to their pins' nets again after its buffering, and stops if a spare cell has changed.
+- Together: 77 cells added and 5 moved, 82 against the limit of 1,500 by the project's count and by the sign-off command.
 
-Figures and causes are in `runs/eco_route_12.rst`, and release 1.0's late change in `runs/eco_route_11.rst`. Route-8's rounds are in `runs/eco_route_8.rst`, route-7's in `runs/eco_route_7.rst` and route-6's round in `runs/eco_round_1.rst`.
+Figures and causes are in `runs/eco_route_19.rst`, route-12's late change in `runs/eco_route_12.rst`, and release 1.0's in `runs/eco_route_11.rst`. Route-8's rounds are in `runs/eco_route_8.rst`, route-7's in `runs/eco_route_7.rst` and route-6's round in `runs/eco_round_1.rst`.
 
 ## Mutants
 
@@ -133,18 +142,18 @@ The RTL is frozen at commit 7e14dd9. Commit 88fc1b3 moved the refine turnaround 
 
 These cover what the sign-off command does not. Each was seen to fail on a bad input.
 
-| Check | Command | What it holds | route-12 |
+| Check | Command | What it holds | route-19 |
 |---|---|---|---|
-| Floorplan and scan | `make check-floorplan`, `make check-tree`, `make check-final` | outline, utilization, macro spacing and keep-outs, orientation, pin sides, chains (spares in none), layers, supplies, and local density, on the placed database, after the tree and on the final database | all pass on all three |
+| Floorplan and scan | `make check-floorplan`, `make check-tree`, `make check-final` | outline, utilization, macro spacing and keep-outs, orientation, pin sides, chains (spares in none), layers, supplies, and local density, on the placed database, after the tree and on the final database | all pass on all three, and on the late change's final database |
 | Scan shift | `make scan-shift` | a pattern through all eight chains of the final netlist | passes |
 | Four-state reset | `make xcheck` | no control output unknown after any of five resets, RTL and synthesized netlist, Icarus | passes |
-| Placement reports | `make place` (run by `make signoff`) | timing at both periods, the bank read paths with the pin-to-register length of every bank, the spare modules | `runs/route_12_place_8.3333.txt`, `runs/route_12_spares.txt` |
-| Clock report | `make final-reports` | skew and insertion by domain and by subtree, SRAM clock pins, bank `B_CLK` against its capture registers | `runs/route_12_clocks.txt`; `clk_sample` skew missed |
-| Routed timing report | `make final-reports` | the 256 bank read paths at both periods, the macro-path histogram against 0.35 ns, SRAM input hold; timed with the test controls free, as the flow times them, and clk_core also with them held at 0 as in the func mode; extracted as the sign-off command extracts (kit cut resistances, capacitance x1.12 at slow and x0.88 at fast) | `runs/route_12_final_*.txt` |
-| Long nets | `make final-reports` | nets in the north half with over 500 um of horizontal wire, with driver, loads, length by layer and the logic at both ends | `runs/route_12_long_nets.txt` |
-| Late-change count | `make eco-count` | cells added, removed, moved and resized; flops, macros, pins, outline, clock tree and spare cells unchanged | passes, 66 added or moved (`runs/eco_route_12_count.txt`) |
-| Strict antenna | `make strict-antenna`, `make eco-strict-antenna` | the kit's antenna deck with no credit for a diode that only a higher metal joins, on the GDS of each revision: every place over a ratio of 200 is listed with the net at its gate, and a place over 220 fails | fails on both revisions: the same 7 places over 200, 2 over 220 (`runs/route_12_strict_antenna.txt`, `runs/eco_route_12_strict_antenna.txt`) |
-| Views | `make views check-views` | each hand-off view read back, Liberty arcs within 20 ps of the block's timing | passes for both revisions; port slacks within 1.1 ps (base) and 1.4 ps (late change) at each corner, SPEF read back at each corner |
+| Placement reports | `make place` (run by `make signoff`) | timing at both periods, the bank read paths with the pin-to-register length of every bank, the spare modules | `runs/route_19_place_8.3333.txt`, `runs/route_19_spares.txt` |
+| Clock report | `make final-reports` | skew and insertion by domain and by subtree, SRAM clock pins, bank `B_CLK` against its capture registers | `runs/route_19_clocks.txt`; both skews met |
+| Routed timing report | `make final-reports` | the 256 bank read paths at both periods, the macro-path histogram against 0.35 ns, SRAM input hold; timed with the test controls free, as the flow times them, and clk_core also with them held at 0 as in the func mode; extracted as the sign-off command extracts (kit cut resistances, capacitance x1.12 at slow and x0.88 at fast) | `runs/route_19_final_*.txt` |
+| Long nets | `make final-reports` | nets in the north half with over 500 um of horizontal wire, with driver, loads, length by layer and the logic at both ends | `runs/route_19_long_nets.txt` |
+| Late-change count | `make eco-count` | cells added, removed, moved and resized; flops, macros, pins, outline, clock tree and spare cells unchanged | passes, 82 added or moved (`runs/eco_route_19_count.txt`) |
+| Strict antenna | `make strict-antenna`, `make eco-strict-antenna` | the kit's antenna deck with no credit for a diode that only a higher metal joins, on the GDS of each revision: every place over a ratio of 200 is listed with the net at its gate, and a place over 220 fails | passes on both revisions, no place over 200 (`runs/route_19_strict_antenna.txt`, `runs/eco_route_19_strict_antenna.txt`) |
+| Views | `make views check-views` | each hand-off view read back, Liberty arcs within 20 ps of the block's timing | passes for both revisions; port slacks within 1.1 ps (base) and 1.3 ps (late change) at each corner, SPEF read back at each corner |
 
 The checks that this release added were each seen to fail on a bad input: density on route-12b's tree (`runs/route_12a.rst`), the chains and the scan shift with a spare flop stitched into chain 1, the late-change count and the routed repair's guard with a spare removed or moved (`runs/spares_bad_inputs.txt`), and the strict antenna check on the small layout below. The kit's stricter antenna deck (`signoff help closing`) was run by hand on the base GDS of route-4, route-6, route-7, route-8 and route-11, not on the late change's GDS. The results and the decision on antenna cells at the SRAM inputs are in `runs/route_6.rst`, `runs/route_7.rst`, `runs/route_8.rst` and `runs/route_11.rst`. It is now a step of `make signoff` on both revisions. Where a place lies inside an SRAM, its net is traced through the SRAM's layout from the gate to the pin, or else the nearest pin is given and marked so. `flow/check/antenna_case.py` writes the bad input: a small layout with two nets at ratios of 239.5 and 209.5, on which the check fails, and with `--diode` a copy with a diode on each net, on which it passes.
 
