@@ -7,6 +7,16 @@ export TMPDIR ?= /tmp
 
 all: place
 
+# the late change's scan shift, whose chain lengths revision 0x02's checks read
+SCAN_SHIFT_ECO := build/scan_shift_eco
+# the netlist runs of the reset check take 25 s alone, and more beside other steps
+XCHECK_NETLIST_TIMEOUT := --timeout 600
+# Steps beside the longest chain run at a lower priority, so that they take
+# the cores that the chain leaves; one whole sign-off run at a time, since
+# each one's DRC takes about ten cores
+SIDE = nice -n 10
+SIGNOFF_ONE = $(SIDE) flock build/.signoff.lock
+
 include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
@@ -36,7 +46,7 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 # four-state reset check in Icarus, on the RTL and the synthesized netlist
 xcheck: $(FLOW_DIR)/1_synth.odb
 	$(PYTHON) flow/check/xcheck.py --rtl --out build/xcheck/rtl
-	$(PYTHON) flow/check/xcheck.py --netlist $(FLOW_DIR)/1_synth.v --out build/xcheck/synth
+	$(PYTHON) flow/check/xcheck.py --netlist $(FLOW_DIR)/1_synth.v --out build/xcheck/synth $(XCHECK_NETLIST_TIMEOUT)
 
 # scan shift through every chain of the final netlist
 scan-shift: $(FLOW_DIR)/6_final.odb
@@ -48,31 +58,51 @@ test ci: model-test mutants flow-ci early check-floorplan xcheck eco-validate me
 # the whole sign-off, outside CI: the base flow, the late change and
 # revision 0x02 to GDS, the sign-off command on all three, and the project's
 # own checks and reports; run
-# with -k so that every part runs, and with RECORD=--record to renew
-# runs/signoff.csv
+# with -k so that every part runs, with -j to run independent steps side by
+# side, and with RECORD=--record to renew runs/signoff.csv
+# The longest chain comes first, so that make starts its steps first: the base
+# flow, the base's extraction, the late change's rounds, revision 0x02's
+# change and its sign-off run.
 RECORD ?=
 .PHONY: signoff-run check-tree check-final final-reports strict-antenna eco-signoff-run eco-checks eco-views eco-strict-antenna
-signoff: signoff-run flow-reports scan-shift xcheck check-tree check-final final-reports hold-report strict-antenna views check-views \
-  eco-signoff-run eco-checks eco-hold-report eco-views eco-strict-antenna \
-  metal-signoff-run metal-checks metal-hold-report metal-views metal-strict-antenna
+signoff: metal-signoff-run signoff-run eco-signoff-run \
+  xcheck flow-reports check-tree scan-shift check-final final-reports hold-report strict-antenna views check-views \
+  eco-checks eco-hold-report eco-views eco-strict-antenna \
+  metal-checks metal-hold-report metal-views metal-strict-antenna
+
+# Under the goal signoff, the steps that read a revision's database only by
+# name wait for it to be built; a check named alone never starts a rebuild.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+eco-reports eco-count $(SCAN_SHIFT_ECO)/lengths.txt: $(ECO_DIR)/6_final.odb
+eco-hold-report metal-hold-report: $(ECO_EXTRACT_1)/5_3_extract_slow.spef
+metal-checks: $(METAL_SRC)/design.json
+endif
 
 signoff-run: gds
-	$(SIGNOFF) run signoff/sts.toml $(RECORD) --out build/signoff/sts
+	$(SIGNOFF_ONE) $(SIGNOFF) run signoff/sts.toml $(RECORD) --out build/signoff/sts
 
 eco-signoff-run: eco-gds
-	$(SIGNOFF) run signoff/sts_eco.toml $(RECORD) --out build/signoff/sts_eco
+	$(SIGNOFF_ONE) $(SIGNOFF) run signoff/sts_eco.toml $(RECORD) --out build/signoff/sts_eco
 
 # the late change: disturbance count, scan shift and floorplan on its database
-# The reports run first, so that a failing check does not leave them out
-# (route-7: the density check failed and the reports were run by hand).
-eco-checks: eco-count
+# The reports are a step of their own, so that a failing check does not leave
+# them out (route-7: the density check failed and the reports were run by hand).
+.PHONY: eco-reports
+eco-reports:
 	CORE_PERIOD=8.0128 STAGE=6_final FLOW_DIR=$(ECO_DIR) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  flow/scripts/report_final.tcl > $(ECO_DIR)/logs/final_8.0128.log 2>&1
 	STAGE=6_final FLOW_DIR=$(ECO_DIR) $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  flow/scripts/report_clocks.tcl > $(ECO_DIR)/logs/report_clocks.log 2>&1
 	@tail -2 $(ECO_DIR)/STATUS.txt
-	$(PYTHON) flow/check/scan_shift.py --odb $(ECO_DIR)/6_final.odb --out build/scan_shift_eco
+
+eco-checks: eco-reports eco-count $(SCAN_SHIFT_ECO)/lengths.txt
 	$(PYTHON) flow/check/check_floorplan.py $(ECO_DIR)/6_final.odb
+
+# the late change's scan shift, once for each make; a failed shift leaves no
+# lengths file
+$(SCAN_SHIFT_ECO)/lengths.txt: FORCE
+	rm -f $@
+	$(PYTHON) flow/check/scan_shift.py --odb $(ECO_DIR)/6_final.odb --out $(SCAN_SHIFT_ECO) || { rm -f $@; exit 1; }
 
 check-tree: $(FLOW_DIR)/4_cts.odb
 	$(PYTHON) flow/check/check_floorplan.py $(FLOW_DIR)/4_cts.odb
@@ -95,21 +125,22 @@ final-reports: $(FLOW_DIR)/6_final.odb flow/scripts/report_clocks.tcl flow/scrip
 # hold endpoints under 0.02 ns at sign-off, against the repair's own view
 HOLD_REPORT = $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/report_hold.tcl
 .PHONY: hold-report eco-hold-report
-hold-report: $(FLOW_DIR)/6_final.odb flow/scripts/report_hold.tcl
-	HOLD_SPEF_SLOW=build/signoff/sts/parasitics/slow_1p08V_125C.spef HOLD_SPEF_FAST=build/signoff/sts/parasitics/fast_1p32V_m40C.spef \
+# The sign-off command's parasitics come from its extraction run alone.
+hold-report: $(FLOW_DIR)/6_final.odb flow/scripts/report_hold.tcl $(call SIGNOFF_SPEFS,sts)
+	HOLD_SPEF_SLOW=$(word 1,$(call SIGNOFF_SPEFS,sts)) HOLD_SPEF_FAST=$(word 2,$(call SIGNOFF_SPEFS,sts)) \
 	  CORE_PERIOD=8.3333 STAGE=6_final FLOW_DIR=$(FLOW_DIR) $(HOLD_REPORT) > $(FLOW_DIR)/logs/hold_8.3333.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/logs/hold_8.3333.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/STATUS.txt
 
-eco-hold-report: flow/scripts/report_hold.tcl
-	HOLD_EXTRACT=$(ECO_EXTRACT_1)/5_3_extract HOLD_SPEF_SLOW=build/signoff/sts_eco/parasitics/slow_1p08V_125C.spef \
-	  HOLD_SPEF_FAST=build/signoff/sts_eco/parasitics/fast_1p32V_m40C.spef CORE_PERIOD=8.0128 STAGE=6_final FLOW_DIR=$(ECO_DIR) \
+eco-hold-report: flow/scripts/report_hold.tcl $(call SIGNOFF_SPEFS,sts_eco)
+	HOLD_EXTRACT=$(ECO_EXTRACT_1)/5_3_extract HOLD_SPEF_SLOW=$(word 1,$(call SIGNOFF_SPEFS,sts_eco)) \
+	  HOLD_SPEF_FAST=$(word 2,$(call SIGNOFF_SPEFS,sts_eco)) CORE_PERIOD=8.0128 STAGE=6_final FLOW_DIR=$(ECO_DIR) \
 	  $(HOLD_REPORT) > $(ECO_DIR)/logs/hold_8.0128.log 2>&1 || { tail -5 $(ECO_DIR)/logs/hold_8.0128.log; exit 1; }
 	@tail -1 $(ECO_DIR)/STATUS.txt
 
 # strict antenna deck on the GDS of each revision
 # Each run takes about half an hour.
-STRICT_ANTENNA = $(PIN) $(PYTHON) flow/check/strict_antenna.py --threads $(NUM_CORES)
+STRICT_ANTENNA = $(SIDE) $(PIN) $(PYTHON) flow/check/strict_antenna.py --threads $(NUM_CORES)
 
 strict-antenna: $(FLOW_DIR)/6_final.gds
 	$(STRICT_ANTENNA) $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb build/strict_antenna

@@ -17,16 +17,31 @@ eco-count:
 eco-validate:
 	$(SIGNOFF) validate $(ECO_CONFIG)
 
+# the sign-off command's extraction of a revision, run alone in a folder of
+# its own (signoff run --only parasitics, about three minutes), so that the
+# steps that read it need not wait for the whole sign-off run and its DRC.
+# On route-19's base database its SPEFs equal the whole run's but for the
+# date line. Configuration, files it reads
+SIGNOFF_SPEFS = $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,build/signoff/$(1)_parasitics/parasitics/$(corner).spef)
+define parasitics_run
+$(call SIGNOFF_SPEFS,$(1)) &: signoff/$(1).toml $(2)
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(1).toml --only parasitics --out build/signoff/$(1)_parasitics \
+	  > build/signoff/$(1)_parasitics.log 2>&1 || { rm -f $(call SIGNOFF_SPEFS,$(1)); tail -5 build/signoff/$(1)_parasitics.log; exit 1; }
+	@tail -1 build/signoff/$(1)_parasitics.log
+	@test -s $(word 1,$(call SIGNOFF_SPEFS,$(1))) && test -s $(word 2,$(call SIGNOFF_SPEFS,$(1)))
+endef
+
 # round 1 on a copy of the routed base database, timed with the base
 # sign-off's parasitics, and round 2 on round 1's
-ECO_PARASITICS ?= build/signoff/sts/parasitics
+ECO_PARASITICS ?= build/signoff/sts_parasitics/parasitics
 ECO_ORFS_DIR := $(ECO_DIR)/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS_DIR)/results/ihp-sg13g2/sts/base
 
 .PHONY: eco eco-gds
 
-$(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef:
-	@echo "$@ not found: the base revision's sign-off (make signoff-run) writes it"; exit 1
+$(eval $(call parasitics_run,sts,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds))
+$(eval $(call parasitics_run,sts_eco,$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds))
 
 ECO_ROUND_1 := $(ECO_DIR)/round_1
 ECO_EXTRACT_1 := $(ECO_DIR)/extract_1

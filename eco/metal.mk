@@ -22,7 +22,9 @@ metal-src: $(METAL_SRC)/design.json
 
 # the copy's synthesis, with the base's own script and settings; its netlist
 # is the reference for equivalence
-METAL_RTL = $(sort $(wildcard $(METAL_SRC)/rtl/*.sv))
+# (listed by the shell when the recipe runs: make's own wildcard can answer from
+# a listing of the folder that it cached before the same make filled it)
+METAL_RTL = $(sort $(shell find $(METAL_SRC)/rtl -name '*.sv'))
 METAL_ORFS_DIR := $(METAL_DIR)/orfs
 
 $(METAL_DIR)/1_synth.v: $(METAL_SRC)/design.json constraints/sts.sdc flow/config.mk flow/scripts/synth_keep.tcl
@@ -77,7 +79,9 @@ metal: $(METAL_DIR)/6_final.odb
 metal-gds: $(METAL_DIR)/6_final.gds
 
 metal-signoff-run: $(METAL_DIR)/6_final.gds $(METAL_DIR)/1_synth.v
-	$(SIGNOFF) run $(METAL_CONFIG) $(RECORD) --out build/signoff/sts_metal
+	$(SIGNOFF_ONE) $(SIGNOFF) run $(METAL_CONFIG) $(RECORD) --out build/signoff/sts_metal
+
+$(eval $(call parasitics_run,sts_metal,$(METAL_DIR)/6_final.odb $(METAL_DIR)/6_final.gds $(METAL_SRC)/design.json))
 
 # reports first, so that a failing check does not leave them out
 METAL_EDGE = $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) eco/metal/report_edge.tcl
@@ -95,18 +99,17 @@ metal-reports: $(METAL_DIR)/6_final.odb eco/metal/report_edge.tcl
 	@tail -5 $(METAL_DIR)/STATUS.txt
 
 # count, scan shift against the late change's chains, floorplan, reset check
-# The late change's chain lengths come from its own scan shift (eco-checks),
-# which runs here only where that left none.
-metal-checks: metal-reports
-	test -s build/scan_shift_eco/lengths.txt || $(PYTHON) flow/check/scan_shift.py --odb $(ECO_DIR)/6_final.odb --out build/scan_shift_eco
+# The late change's chain lengths come from its own scan shift, the file that
+# eco-checks makes too.
+metal-checks: metal-reports $(SCAN_SHIFT_ECO)/lengths.txt
 	$(PYTHON) flow/check/scan_shift.py --odb $(METAL_DIR)/6_final.odb --out build/scan_shift_metal \
-	  --reference build/scan_shift_eco/lengths.txt --grown 2
+	  --reference $(SCAN_SHIFT_ECO)/lengths.txt --grown 2
 	$(PIN) openroad -python -no_init -no_splash -exit eco/metal/count_metal.py $(METAL_BASE) $(METAL_DIR)/6_final.odb \
-	  --lengths build/scan_shift_eco/lengths.txt build/scan_shift_metal/lengths.txt > $(METAL_DIR)/count.txt 2>&1; \
+	  --lengths $(SCAN_SHIFT_ECO)/lengths.txt build/scan_shift_metal/lengths.txt > $(METAL_DIR)/count.txt 2>&1; \
 	  status=$$?; cat $(METAL_DIR)/count.txt; exit $$status
 	$(PYTHON) flow/check/check_floorplan.py $(METAL_DIR)/6_final.odb
 	$(PYTHON) flow/check/xcheck.py --rtl $(METAL_SRC)/rtl --out build/xcheck/metal_rtl
-	$(PYTHON) flow/check/xcheck.py --netlist $(METAL_DIR)/6_final.v --out build/xcheck/metal_final
+	$(PYTHON) flow/check/xcheck.py --netlist $(METAL_DIR)/6_final.v --out build/xcheck/metal_final $(XCHECK_NETLIST_TIMEOUT)
 
 metal-views: $(METAL_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -o $(METAL_DIR)/6_final.odb -o $(METAL_DIR)/6_final.gds \
@@ -116,8 +119,8 @@ metal-strict-antenna: $(METAL_DIR)/6_final.gds
 	$(STRICT_ANTENNA) $(METAL_DIR)/6_final.gds $(METAL_DIR)/6_final.odb build/strict_antenna_metal
 
 # the repair's view of revision 0x02 is the late change's last extraction
-metal-hold-report: flow/scripts/report_hold.tcl
-	HOLD_EXTRACT=$(ECO_EXTRACT_1)/5_3_extract HOLD_SPEF_SLOW=build/signoff/sts_metal/parasitics/slow_1p08V_125C.spef \
-	  HOLD_SPEF_FAST=build/signoff/sts_metal/parasitics/fast_1p32V_m40C.spef CORE_PERIOD=8.0128 STAGE=6_final FLOW_DIR=$(METAL_DIR) \
+metal-hold-report: flow/scripts/report_hold.tcl $(call SIGNOFF_SPEFS,sts_metal)
+	HOLD_EXTRACT=$(ECO_EXTRACT_1)/5_3_extract HOLD_SPEF_SLOW=$(word 1,$(call SIGNOFF_SPEFS,sts_metal)) \
+	  HOLD_SPEF_FAST=$(word 2,$(call SIGNOFF_SPEFS,sts_metal)) CORE_PERIOD=8.0128 STAGE=6_final FLOW_DIR=$(METAL_DIR) \
 	  $(HOLD_REPORT) > $(METAL_DIR)/logs/hold_8.0128.log 2>&1 || { tail -5 $(METAL_DIR)/logs/hold_8.0128.log; exit 1; }
 	@tail -1 $(METAL_DIR)/STATUS.txt
