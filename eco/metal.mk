@@ -55,11 +55,14 @@ $(METAL_DIR)/plan.tcl: $(METAL_BASE) eco/metal/plan.py
 	  > $(METAL_DIR)/logs/plan.log 2>&1 || { tail -5 $(METAL_DIR)/logs/plan.log; exit 1; }
 	mv $@.new $@
 
+# The change's incremental routing runs at the thread count that metal-1 was
+# run and checked at, since routes can differ with the count.
+METAL_THREADS ?= 6
 $(METAL_DIR)/6_final.odb: $(METAL_DIR)/plan.tcl eco/metal/change.tcl flow/scripts/reroute.tcl flow/scripts/spef.tcl $(FLOW_COMMON)
 	@mkdir -p $(METAL_DIR)/logs
 	rm -f $(METAL_DIR)/STATUS.txt
 	METAL_DIR=$(METAL_DIR) METAL_BASE=$(METAL_BASE) METAL_PLAN=$(METAL_DIR)/plan.tcl \
-	  $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_CORES) eco/metal/change.tcl \
+	  $(PIN) openroad -no_init -no_splash -exit -threads $(METAL_THREADS) eco/metal/change.tcl \
 	  > $(METAL_DIR)/logs/metal.log 2>&1 || { rm -f $@; tail -30 $(METAL_DIR)/logs/metal.log; exit 1; }
 	@tail -1 $(METAL_DIR)/STATUS.txt
 
