@@ -161,7 +161,7 @@ Release 1.0 passed the sign-off command on both revisions, but five of the proje
 Metal-only change (revision 0x02)
 ---------------------------------
 
-The plan's section on the metal-only change was read by a reviewer with no part in it, who reported faults shown by a failing case. M1 to M3 were taken into the plan. M4 and M5 are not faults of the plan as built. Run metal-1 is the change on a copy of route-19's late-change database (``runs/metal_1.rst``).
+The plan's section on the metal-only change was read by a reviewer with no part in it, who reported faults shown by a failing case. M1 to M3 were taken into the plan. M4 and M5 are not faults of the plan as built. Run metal-1 is the change on a copy of route-19's late-change database (``runs/metal_1.rst``). Route-20 made it again in the make that built all three revisions, on the late change of the same make, with the same plan, spare cells, nets, stage lines and sign-off figures (``runs/route_20.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ STS estimator integration
 
 The STS estimator (``sts``) is delivered to the chip as a hard block on IHP SG13G2. It is a flat layout of standard cells and twelve SRAMs in a rectangular die of 2,370 x 1,975 um, with its pins on the north, west and east edges and its supply pins on TopMetal1. Its function, ports and registers are given in the STS estimator specification and the STS estimator interface. Three revisions are built with the same outline, pins, macro placement and clock tree: the base revision with ``clk_core`` at 120 MHz, the late-change revision at 124.8 MHz (partition hand-off sheet, Late change), and revision 0x02, the late change with a functional change made in metal only (section Revision 0x02).
 
-Figures taken from a layout name their run. Release 1.1 is run route-19, ``make -k signoff`` in a clean clone of commit f28c0ba, on the RTL of commit 7e14dd9 (run records route-19 and late change on route-19). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and its late-change revision, from the same make, SIGNOFF PASS with 30 checks at 8.0128 ns, with 82 cells added or moved; both passed again in release mode, and every own check of the project passed. Release 1.0 was route-11, ``make -k signoff`` in a clean clone of commit 6c8cdd5, which gave SIGNOFF PASS on both revisions. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220).
+Figures taken from a layout name their run. Release 1.2 is run route-20, ``make -k -j6 -Otarget signoff`` in a clean clone of commit fe6580e, which builds all three revisions in one make: it repeats route-19's base and late change stage line for stage line, with the same sign-off figures, and metal-1's revision 0x02, and gives SIGNOFF PASS on all three, in release mode too (run record route-20). Route-19's and metal-1's figures therefore stand for release 1.2. Release 1.1 is run route-19, ``make -k signoff`` in a clean clone of commit f28c0ba, on the RTL of commit 7e14dd9 (run records route-19 and late change on route-19). The sign-off command gave its base revision SIGNOFF PASS with 29 checks, and its late-change revision, from the same make, SIGNOFF PASS with 30 checks at 8.0128 ns, with 82 cells added or moved; both passed again in release mode, and every own check of the project passed. Release 1.0 was route-11, ``make -k signoff`` in a clean clone of commit 6c8cdd5, which gave SIGNOFF PASS on both revisions. Release 1.0 is not signed off as the requirements define it (Verification and sign-off), because the project's own checks did not all pass: local density in the floorplan check (92 of 1,243 bins over 70%, worst 96.6%, on both revisions), ``clk_sample`` skew (0.572 ns against 0.35 ns), the macro paths at 8.3333 ns (1 path at 0.337 ns against 0.35 ns), the bank reads at 8.0128 ns (0.319 ns against a bar of 0.35 ns) and the stricter antenna deck (6 places over 200, 3 of them over 220).
 
 Outline
 -------

@@ -416,6 +416,18 @@ Each row is one run of the flow on the full design (``ROWS = 2``, twelve SRAMs).
      - 0 router markers; KLayout clean (drc PASS)
      - 1.148 mm2 (no cell changed)
      - 56.0%
+   * - route-20
+     - fe6580e (clean clone, make -k -j6 -Otarget signoff on CPUs 0-14, 14 threads, revision 0x02's change at 6)
+     - all three revisions to GDS in one make; SIGNOFF PASS for the base (29 checks), the late change (30 checks) and revision 0x02 (30 checks); release mode PASS on all three (30, 31, 31 checks); stage lines and sign-off figures as route-19 and metal-1; release 1.2
+     - 2370 x 1975
+     - +0.299 ns (sign-off, extracted)
+     - 0
+     - +0.052 ns (late change), +0.051 ns (revision 0x02), sign-off
+     - +0.002 ns (sign-off, fast)
+     - 0
+     - 0 router markers; KLayout clean (drc PASS)
+     - 1.148 mm2
+     - 56.0%
 
 Synthesis of both sizes, standard cells without the synthesis buffers and ties that the floorplan stage removes:
 
@@ -442,7 +454,7 @@ The ``ROWS = 2`` row is the floorplan stage's log of the frozen RTL (commit 7e14
 
 ``ROWS = 2`` comes nearest the 31,000-cell estimate of the partition hand-off sheet and is the delivered size. Both counts are above the estimate. Each row with its energy unit is about 20,000 cells, most of them the 64 accumulators of 20 bits and their adders that the specification calls for.
 
-The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, that of route-11 and route-11b in ``route_11.rst`` and ``eco_route_11.rst``, that of route-11r in ``route_11_long_nets.txt`` and ``route_11_clock_subtrees.txt``, that of route-12a and route-12b in ``route_12a.rst``, that of route-12 and route-12c in ``route_12.rst`` and ``eco_route_12.rst``, that of route-13 and route-13a in ``route_13.rst``, that of route-14, route-14a, route-14b and route-15 in ``route_14.rst``, that of route-16, route-17 and route-18 in ``route_16.rst``, that of route-19 in ``route_19.rst``, that of metal-1 in ``metal_1.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
+The record of the trial runs is in ``trial_netlist.rst``, that of route-1 in ``route_1.rst``, that of route-2 and route-3 in ``route_2_3.rst``, that of route-5 in ``route_5.rst``, that of route-6 in ``route_6.rst``, that of route-7 in ``route_7.rst``, that of route-8 in ``route_8.rst`` and ``eco_route_8.rst``, that of route-8b in ``route_8b.rst``, that of route-9 and route-9b in ``route_9.rst``, that of route-11 and route-11b in ``route_11.rst`` and ``eco_route_11.rst``, that of route-11r in ``route_11_long_nets.txt`` and ``route_11_clock_subtrees.txt``, that of route-12a and route-12b in ``route_12a.rst``, that of route-12 and route-12c in ``route_12.rst`` and ``eco_route_12.rst``, that of route-13 and route-13a in ``route_13.rst``, that of route-14, route-14a, route-14b and route-15 in ``route_14.rst``, that of route-16, route-17 and route-18 in ``route_16.rst``, that of route-19 in ``route_19.rst``, that of metal-1 in ``metal_1.rst``, that of route-20 in ``route_20.rst``, and that of the late change's first round in ``eco_round_1.rst``. The shared extraction that route-8 introduced was checked on route-7's databases (``shared_extraction.rst``).
 
 Last RTL changes before freeze
 ------------------------------

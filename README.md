@@ -6,6 +6,8 @@
 
 Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins and the clock gates' enables, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin with the far `clk_sample` registers and the banks' write clocks on channel leaves, local density held at every stage, slew buffering on the routed database and a final-stage reroute of the sign-off DRC's places.
 
+**Release 1.2 is declared at commit fe6580e.** Run route-20 is one uninterrupted `make -k -j6 -Otarget signoff RECORD=--record NUM_CORES=14 FLOW_CPUS=0-14` in a clean clone of that commit, with an empty build folder and HOME (`runs/route_20.rst`). It builds the base, the late change and revision 0x02 to GDS and gives SIGNOFF PASS for `signoff/sts.toml` (29 checks), `signoff/sts_eco.toml` (30 checks) and `signoff/sts_metal.toml` (30 checks); every own check passes, and the make exits 0 after 18,676 s (5 hours 11 minutes). `signoff run --release` passes on all three in the same clone (30, 31 and 31 checks). The base and the late change repeat route-19 stage line for stage line and the sign-off figures to the last digit, and revision 0x02 repeats metal-1, so the figures below stand for release 1.2. The make runs independent steps side by side (section Release 1.2). Later commits change records and documents only.
+
 **Release 1.1 is declared at commit f28c0ba.** Run route-19 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=14 FLOW_CPUS=0-14` in a clean clone of that commit, with an empty build folder and HOME (`runs/route_19.rst`, `runs/eco_route_19.rst`). It gives SIGNOFF PASS for `signoff/sts.toml` and `signoff/sts_eco.toml`, every own check passes, and it exits 0 after 4 hours 8 minutes; `signoff run --release` then passes on both configurations in the same clone. At that commit `signoff/pending` held two rows of the project's own (the `clk_sample` skew and the stricter antenna deck), which the sign-off command reads no item from; route-19 meets both, and they were removed after it. Later commits change records, documents and `signoff/pending` only.
 
 - Base revision, 120 MHz: SIGNOFF PASS for `signoff/sts.toml` in both modes, 29 checks, setup +0.299 ns and hold +0.002 ns (`runs/route_19_signoff.txt`). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks (`runs/route_19_release.txt`).
@@ -20,13 +22,13 @@ Revision 0x02 is the late change with a functional change made in metal only: he
 
 | Revision | `clk_core` | `ID` bits 15:8 | Configuration | Run |
 |---|---|---|---|---|
-| base | 120.0 MHz (8.3333 ns) | 0x01 | `signoff/sts.toml` | route-19 (commit f28c0ba) |
-| late change | 124.8 MHz (8.0128 ns) | 0x01 | `signoff/sts_eco.toml` | route-19 (commit f28c0ba) |
-| revision 0x02 | 124.8 MHz (8.0128 ns) | 0x02 | `signoff/sts_metal.toml` | metal-1 (commit 0ca50bd, on route-19's late change) |
+| base | 120.0 MHz (8.3333 ns) | 0x01 | `signoff/sts.toml` | route-20 (commit fe6580e, release 1.2); route-19 (commit f28c0ba, release 1.1) the same |
+| late change | 124.8 MHz (8.0128 ns) | 0x01 | `signoff/sts_eco.toml` | route-20 (commit fe6580e, release 1.2); route-19 (commit f28c0ba, release 1.1) the same |
+| revision 0x02 | 124.8 MHz (8.0128 ns) | 0x02 | `signoff/sts_metal.toml` | route-20 (commit fe6580e, release 1.2); metal-1 (commit 0ca50bd, on a copy of route-19's late change) the same |
 
-Run metal-1 made the change on a copy of route-19's late-change database with the scripts of commit 0ca50bd and the patches of commit 7c4e455. `signoff run signoff/sts_metal.toml --record` on it gave SIGNOFF PASS with 30 checks, setup +0.051 ns, hold +0.030 ns and 84.4 mW at 8.0128 ns (`runs/metal_1_signoff.txt`), `signoff run --release` on the same build passed with 31 checks (`runs/metal_1_release.txt`), and every own check of the revision passed (`runs/metal_1.rst`). **Revision 0x02 is not yet released**: the uninterrupted `make -k signoff` that builds and signs off all three revisions from a clean clone has not been run (section Open items), so these figures rest on a copy of route-19's database rather than on the revision's own make.
+Run metal-1 made the change on a copy of route-19's late-change database with the scripts of commit 0ca50bd and the patches of commit 7c4e455. `signoff run signoff/sts_metal.toml --record` on it gave SIGNOFF PASS with 30 checks, setup +0.051 ns, hold +0.030 ns and 84.4 mW at 8.0128 ns (`runs/metal_1_signoff.txt`), `signoff run --release` on the same build passed with 31 checks (`runs/metal_1_release.txt`), and every own check of the revision passed (`runs/metal_1.rst`). Route-20 then built revision 0x02 in its own make, on the late change that the same make had built, and repeated metal-1: the same plan, the same 26 spare cells and 59 nets, the same stage lines, SIGNOFF PASS with the same figures, and release mode PASS with 31 checks (`runs/route_20.rst`).
 
-| Target (revision 0x02) | Specification | Metal-1 | Source |
+| Target (revision 0x02) | Specification | Metal-1, repeated by route-20 | Source |
 |---|---|---|---|
 | Cells added, removed, moved, resized | none | 0, 0, 0, 0 of 226,786 cells, fill included; sign-off `frozen` (base layers, ports, pins, pin order, outline) and goals pass | `runs/metal_1_count.txt`, sign-off |
 | Spare cells | only spare cells; the rest stay tied | 26 used in modules 7_4, 6_4 and 7_5; 911 unchanged, tied and dont_touch | `runs/metal_1_count.txt` |
@@ -41,7 +43,7 @@ Run metal-1 made the change on a copy of route-19's late-change database with th
 
 ## Targets and results
 
-Figures are from route-19 (commit f28c0ba, RTL of commit 7e14dd9) and route-12 (commit b64f502), base revision unless the row says otherwise, with route-11 (release 1.0) beside them. `runs/runs.rst` lists every run with its commit.
+Figures are from route-19 (commit f28c0ba, RTL of commit 7e14dd9), which route-20 (commit fe6580e, release 1.2) repeats to the last digit, and route-12 (commit b64f502), base revision unless the row says otherwise, with route-11 (release 1.0) beside them. `runs/runs.rst` lists every run with its commit.
 
 | Target | Specification | Route-19 | Route-12 | Route-11 | Source |
 |---|---|---|---|---|---|
@@ -75,10 +77,7 @@ Figures are from route-19 (commit f28c0ba, RTL of commit 7e14dd9) and route-12 (
 
 ## Open items and weaknesses
 
-No item stands in `signoff/pending`. Open for revision 0x02:
-
-- The uninterrupted `make -k signoff` that builds and signs off the base, the late change and revision 0x02 from a clean clone has not been run. Route-19 took 4 hours 8 minutes for the first two at 14 threads, and revision 0x02 adds its change (10 minutes at 6 threads), GDS, a sign-off run, the stricter antenna deck (23 minutes at 4 threads), views and reports. The make runs its steps one after the other, so independent steps are not yet run side by side, and the whole make is not known to fit in six hours.
-- Revision 0x02 exists only as metal-1, on a copy of route-19's late-change database; its figures rest on that copy.
+No item stands in `signoff/pending`, and no target of the three revisions is open.
 
 These weaknesses are known, none of them a miss of a target:
 
@@ -88,6 +87,20 @@ These weaknesses are known, none of them a miss of a target:
 - The 1,065 short off-track jogs of the router's wiring (route-15's count) can form other notches in another layout; route-12, route-14 and route-19 had none.
 - Why the write-port clock change took the `B_DOUT` drivers off the routed repair's buffering (route-14: 0.149 and 0.159 ns behind `B_DOUT` in banks 0 and 2, route-19 at most 0.004 ns) was not examined.
 - Density-bin arithmetic exists twice (`open.tcl` and `check_floorplan.py`).
+- Route-20's make took 5 hours 11 minutes, inside six hours but not well inside: its whole sign-off runs take one lock, sized by memory (route-20 peaked at 37.0 GB of 47 GB with a release run beside the make), so they ran one after another for 3 hours 15 minutes from the base's GDS, each slowed by a release run beside it. More job slots or a second sign-off run at a time were not tried.
+- The late change's first round and the hold reports read the sign-off command's extraction run alone (`signoff run --only parasitics`), not its whole run. Their SPEF files were compared with the whole run's on route-19 (equal but for the date line), not on every run.
+
+## Release 1.2
+
+Release 1.2 adds revision 0x02 (section Revision 0x02) and runs the make's independent steps side by side. The base layers, the late change's rounds and their scripts are those of release 1.1. `make -k -j6 -Otarget signoff` in route-20 (18,676 s (5 hours 11 minutes); route-19 took 4 hours 8 minutes for two revisions, one step after the other):
+
+- The goal lists revision 0x02's sign-off run first, so make starts the steps of the longest chain first: the base flow, the base's extraction, the late change's rounds, the change and its GDS.
+- The late change's first round reads the base's parasitics from the sign-off command's extraction run alone (`signoff run signoff/sts.toml --only parasitics`, about three minutes), so the rounds run while the base's whole sign-off runs. The hold reports read the same run of each revision.
+- The whole sign-off runs take one lock: each one's DRC took four cores and about 13 GB. They and the stricter antenna runs run at nice 10, below the flow's stages.
+- Under the goal `signoff`, a check that reads a database by name waits for it; the late change's chain lengths are one file target of `eco-checks` and `metal-checks`.
+- Revision 0x02's change routes at 6 threads, the count that metal-1 was made and checked at; every other stage runs at `NUM_CORES`.
+
+Release 1.2 is declared at commit fe6580e on run route-20. Releases 1.1 and 1.0 stay buildable from their commits.
 
 ## Release 1.1
 
@@ -221,6 +234,6 @@ The project needs the `signoff` command, which is its sign-off, together with Op
 | `make views` | the hand-off views of a revision (`VIEW_REV=build/eco` for the late change) |
 | `make metal-src`, `make metal-synth` | the patched copy of revision 0x02 under `build/metal/src`, and its synthesis with the base's script |
 | `make metal`, `make metal-gds` | revision 0x02 on a copy of the late change's final database, and its GDS |
-| `make -k signoff` | all three revisions to GDS, `signoff run` on each, the project's own checks, reports and views; add `RECORD=--record` to renew `runs/signoff.csv`; hours, outside CI |
+| `make -k -j6 -Otarget signoff NUM_CORES=14 FLOW_CPUS=0-14` | all three revisions to GDS, `signoff run` on each, the project's own checks, reports and views, with independent steps side by side (section Release 1.2); add `RECORD=--record` to renew `runs/signoff.csv`; about five hours, outside CI |
 
 The build folder is `build/`. Each flow stage writes its own database there and is rerun only when the content of its inputs changes.
