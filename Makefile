@@ -13,7 +13,8 @@ SCAN_SHIFT_ECO := build/scan_shift_eco
 XCHECK_NETLIST_TIMEOUT := --timeout 600
 # Steps beside the longest chain run at a lower priority, so that they take
 # the cores that the chain leaves; one whole sign-off run at a time, since
-# each one's DRC takes about ten cores
+# each one's DRC ran four KLayout processes (revision 0x02's DRC alone: 13.1 GB of
+# the machine in use at its peak, an extraction run beside it)
 SIDE = nice -n 10
 SIGNOFF_ONE = $(SIDE) flock build/.signoff.lock
 

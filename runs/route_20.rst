@@ -10,7 +10,7 @@ The make ran with six job slots. What it does beside the serial make of route-19
 
 - The goal lists the longest chain first (revision 0x02's sign-off run, which needs the base flow, the late change's rounds and the change), so that make starts that chain's steps first.
 - The late change's first round reads the base's parasitics from the sign-off command's extraction run alone (``signoff run signoff/sts.toml --only parasitics --out build/signoff/sts_parasitics``), not from the base's whole sign-off run, so the rounds start while the base's sign-off runs. On route-19's base database that run took 170 s, and its two SPEF files equal the whole run's but for the date line; on route-19's late change the same holds for ``sts_eco``. The hold reports read the same extraction runs of each revision.
-- The whole sign-off runs take one lock, one at a time, since each one's DRC took four cores and the machine's memory is 47 GB. They and the stricter antenna runs run at nice 10, below the flow's stages.
+- The whole sign-off runs take one lock, one at a time: the DRC of one run used four KLayout processes, and with revision 0x02's DRC run alone (and an extraction run beside it) the machine had 13.1 GB in use at its peak, of 47 GB. They and the stricter antenna runs run at nice 10, below the flow's stages.
 - Under the goal ``signoff``, the checks that read a database by name (the late change's count, reports and scan shift, and revision 0x02's checks) wait for it; the late change's chain lengths are one file target that ``eco-checks`` and ``metal-checks`` share.
 - Revision 0x02's change routes at 6 threads, the count of metal-1, and the rest at 14.
 
@@ -64,7 +64,7 @@ Stage lines
 Every stage line of the base, the late change and revision 0x02 equals route-19's and metal-1's but for the seconds column (``route_20_compare.txt``), with these differences in text only:
 
 - ``eco_round_1`` names the extraction run's file, ``build/signoff/sts_parasitics/parasitics/slow_1p08V_125C.spef``, where route-19 named the whole run's ``build/signoff/sts/parasitics/slow_1p08V_125C.spef``; its figures are the same (setup -0.022 ns on 1 endpoint, hold +0.002 ns, 58 cells added, 3 resized).
-- The hold reports (``hold_8.3333`` on the base, ``hold_8.0128`` on the late change and revision 0x02) and the late change's report of the SRAM paths into ``next_word[10]`` (``edge_8.0128``, 0.284 ns) are steps that route-19's make did not have; their figures equal those of ``hold_route_19.rst`` and ``metal_1.rst``.
+- The hold reports (``hold_8.3333`` on the base, ``hold_8.0128`` on the late change and revision 0x02) and the late change's report of the SRAM paths into ``next_word[10]`` (``edge_8.0128``, 0.284 ns) are steps that route-19's make did not have; their figures equal those of ``hold_route_19.rst`` and ``metal_1.rst``. The base's line counts 20 endpoints at fast under 0.02 ns with either parasitics: the 19 SRAM inputs of ``hold_route_19.rst`` at sign-off, and ``g_bank[0].u_bank.u_macro/A_DIN[27]``, under it only in the flow's extraction (+0.0160 ns; +0.0206 ns at sign-off).
 
 Sign-off
 --------
@@ -98,7 +98,12 @@ Release runs
 - Late change: started at 03:01 and took the release lock at 03:28, before the make's own run of the late change had written its row, so it compared with route-19's committed row: SIGNOFF PASS, 31 checks, after 3,669 s.
 - Base: started at 03:27, after the make's base verdict and record, and waited for the release lock until the late change's release run ended: SIGNOFF PASS, 30 checks, its record item against the row that the make had just written, 3,537 s in all.
 
-The first release waiters matched the line ``SIGNOFF PARTIAL sts (not signed off)`` that the make prints for the extraction run alone, took it for the base's verdict and started no release run; they were started again with a pattern that matches only a whole run's verdict, and the two later ones by hand at the times above.
+The first release waiters matched the line ``SIGNOFF PARTIAL sts (not signed off)`` that the make prints for the extraction run alone, took it for a whole run's verdict and started no release run. All three were started again at 03:01 with a pattern that matches only a whole run's verdict. The base's release run came from that waiter; revision 0x02's waiter was replaced by one that started the run once the make's own sign-off run of revision 0x02 had started, and the late change's by a run started by hand, which waited for the release lock.
+
+Layout
+------
+
+The final layout pictures of route-20 (``reports/6_final.png`` of the base and of revision 0x02) equal ``route_19.png`` and ``metal_1.png`` byte for byte, so no new picture is committed.
 
 What was not run
 ----------------

@@ -6,7 +6,7 @@
 
 Release 1.1 respins the base layers with the RTL unchanged (commit 7e14dd9): antenna cells at the SRAM pins and the clock gates' enables, spare cells for a metal-only change, the north pins spread over the free span, the capture registers fixed under the bank pins, channel clock taps at the mouth nearest each clock pin with the far `clk_sample` registers and the banks' write clocks on channel leaves, local density held at every stage, slew buffering on the routed database and a final-stage reroute of the sign-off DRC's places.
 
-**Release 1.2 is declared at commit fe6580e.** Run route-20 is one uninterrupted `make -k -j6 -Otarget signoff RECORD=--record NUM_CORES=14 FLOW_CPUS=0-14` in a clean clone of that commit, with an empty build folder and HOME (`runs/route_20.rst`). It builds the base, the late change and revision 0x02 to GDS and gives SIGNOFF PASS for `signoff/sts.toml` (29 checks), `signoff/sts_eco.toml` (30 checks) and `signoff/sts_metal.toml` (30 checks); every own check passes, and the make exits 0 after 18,676 s (5 hours 11 minutes). `signoff run --release` passes on all three in the same clone (30, 31 and 31 checks). The base and the late change repeat route-19 stage line for stage line and the sign-off figures to the last digit, and revision 0x02 repeats metal-1, so the figures below stand for release 1.2. The make runs independent steps side by side (section Release 1.2). Later commits change records and documents only.
+**Release 1.2 is declared at commit fe6580e.** Run route-20 is one uninterrupted `make -k -j6 -Otarget signoff RECORD=--record NUM_CORES=14 FLOW_CPUS=0-14` in a clean clone of that commit, with an empty build folder and HOME (`runs/route_20.rst`). It builds the base, the late change and revision 0x02 to GDS and gives SIGNOFF PASS for `signoff/sts.toml` (29 checks), `signoff/sts_eco.toml` (30 checks) and `signoff/sts_metal.toml` (30 checks); every own check passes, and the make exits 0 after 18,676 s (5 hours 11 minutes). `signoff run --release` passes on all three in the same clone (30, 31 and 31 checks). The base and the late change repeat route-19 stage line for stage line and the sign-off figures to the last digit, and revision 0x02 repeats metal-1, so the figures below stand for release 1.2. The make runs independent steps side by side (section Release 1.2). Later commits change records, documents and a comment of the Makefile only.
 
 **Release 1.1 is declared at commit f28c0ba.** Run route-19 is one uninterrupted `make -k signoff RECORD=--record NUM_CORES=14 FLOW_CPUS=0-14` in a clean clone of that commit, with an empty build folder and HOME (`runs/route_19.rst`, `runs/eco_route_19.rst`). It gives SIGNOFF PASS for `signoff/sts.toml` and `signoff/sts_eco.toml`, every own check passes, and it exits 0 after 4 hours 8 minutes; `signoff run --release` then passes on both configurations in the same clone. At that commit `signoff/pending` held two rows of the project's own (the `clk_sample` skew and the stricter antenna deck), which the sign-off command reads no item from; route-19 meets both, and they were removed after it. Later commits change records, documents and `signoff/pending` only.
 
@@ -92,13 +92,7 @@ These weaknesses are known, none of them a miss of a target:
 
 ## Release 1.2
 
-Release 1.2 adds revision 0x02 (section Revision 0x02) and runs the make's independent steps side by side. The base layers, the late change's rounds and their scripts are those of release 1.1. `make -k -j6 -Otarget signoff` in route-20 (18,676 s (5 hours 11 minutes); route-19 took 4 hours 8 minutes for two revisions, one step after the other):
-
-- The goal lists revision 0x02's sign-off run first, so make starts the steps of the longest chain first: the base flow, the base's extraction, the late change's rounds, the change and its GDS.
-- The late change's first round reads the base's parasitics from the sign-off command's extraction run alone (`signoff run signoff/sts.toml --only parasitics`, about three minutes), so the rounds run while the base's whole sign-off runs. The hold reports read the same run of each revision.
-- The whole sign-off runs take one lock: each one's DRC took four cores and about 13 GB. They and the stricter antenna runs run at nice 10, below the flow's stages.
-- Under the goal `signoff`, a check that reads a database by name waits for it; the late change's chain lengths are one file target of `eco-checks` and `metal-checks`.
-- Revision 0x02's change routes at 6 threads, the count that metal-1 was made and checked at; every other stage runs at `NUM_CORES`.
+Release 1.2 adds revision 0x02 (section Revision 0x02) and runs the make's independent steps side by side; the base layers, the late change's rounds and their scripts are those of release 1.1. Route-20's `make -k -j6 -Otarget signoff` took 18,676 s for three revisions, against route-19's 4 hours 8 minutes for two, one step after the other. The late change's first round reads the base's parasitics from the sign-off command's extraction run alone (`signoff run --only parasitics`), so it runs while the base's whole sign-off runs; the whole sign-off runs take one lock, since memory binds; revision 0x02's change routes at 6 threads, metal-1's count. The make's rules and their reasons are in `runs/route_20.rst`, section Steps side by side.
 
 Release 1.2 is declared at commit fe6580e on run route-20. Releases 1.1 and 1.0 stay buildable from their commits.
 
